@@ -1,5 +1,27 @@
 # Layout flow from the placed design to the GDS
 
+# Clock trunk: a binary trunk from the clock pin to eight taps along the
+# strip, and below each tap one stage of clock gates and buffers
+export CLOCK_TAPS = 8
+export CLOCK_TRUNK_HEIGHT =
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_TAP_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_TAP_DRIVERS = 3
+export CLOCK_GATE_STAGE = ICGx3_ASAP7_75t_L
+export CLOCK_FREE_STAGE = BUFx12f_ASAP7_75t_L
+export CLOCK_BUFFER_PINS = A Y
+export CLOCK_GATE_PATTERN = ICG*
+export CLOCK_GATE_INPUT = CLK
+export CLOCK_GATE_OUTPUT = GCLK
+export CLOCK_GATE_CONTROLS = ENA SE
+export CLOCK_GROUP_MIN_SINKS = 16
+export CLOCK_GROUP_MAX_SINKS = 160
+export CLOCK_PAD_CELLS = HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export CLOCK_PAD_TOLERANCE = 6
+export CLOCK_PAD_ROUNDS = 8
+export CLOCK_MACRO_BUFFERS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+export CLOCK_MACRO_LEAD = 3
+
 # Clock tree
 export CTS_WIRE_LAYER = M5
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -11,7 +33,7 @@ export CTS_CLUSTER_DIAMETER = 30
 # The trunk nets, which reach no register, get double spacing. M6 and M7 allow
 # no width between 32 and 160 nm, so their width stays single.
 export CTS_NDR = full
-export CTS_SRAM_BUFFER = BUFx6f_ASAP7_75t_L
+export CTS_SRAM_BUFFER = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_PINS = clk rclk wclk
 
 # Ports
@@ -43,10 +65,10 @@ route: $(LAYOUT_DIR)/routed.odb
 finish: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 
-$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/placed.odb $(SDC_FILE) flow/cts.tcl flow/corners.tcl flow/back.mk $(FLOW_COMMON)
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/placed.odb $(SDC_FILE) flow/cts.tcl flow/clock_trunk.tcl flow/corners.tcl flow/back.mk $(FLOW_COMMON)
 	$(call run_stage,cts)
 
-$(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/cts.odb $(SDC_FILE) flow/route.tcl flow/corners.tcl flow/back.mk $(FLOW_COMMON)
+$(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/cts.odb $(SDC_FILE) flow/route.tcl flow/clock_trunk.tcl flow/corners.tcl flow/back.mk $(FLOW_COMMON)
 	$(call run_stage,route)
 
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;

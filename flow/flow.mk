@@ -79,3 +79,8 @@ picture: doc/layout_placed.png
 
 doc/layout_placed.png: $(LAYOUT_DIR)/placed.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ PLACED_DEF=$(LAYOUT_DIR)/placed.def $(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl
+
+# Run a script with the flow's settings, such as a report on a saved stage
+.PHONY: flow-script
+flow-script:
+	$(PNR_RUN) $(SCRIPT)

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/corners.tcl
+source flow/clock_trunk.tcl
 read_db $layout_dir/cts.odb
 set ::clock_tree_built 1
 read_constraints
@@ -17,10 +18,18 @@ global_route -guide_file $layout_dir/route.guide -congestion_report_file $layout
 estimate_parasitics -global_routing
 report_corners grt
 
+# Balance the SRAM branches and the gate stages again on the global routes,
+# which foretell the routed clock better than the placement did
+global_route -start_incremental
+set ::clock_parasitics -global_routing
+size_macro_buffers [macro_branches]
+set stages [clock_gate_stages]
+balance_gate_stages $stages
+report_clock_stages $stages
+
 # Repair slew and load on the global routes, the scan enable and test mode
 # trees included. The timer leaves out the nets that case analysis holds
 # constant, while sign-off still limits their slew.
-global_route -start_incremental
 unset_case_analysis [get_ports $::env(TEST_PORTS)]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports $::env(TEST_PORTS)]
