@@ -25,12 +25,13 @@ PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
 include tools/tools.mk
 include flow/flow.mk
 include flow/back.mk
+include flow/views.mk
 include checks/checks.mk
 
 .PHONY: help synth synth-g3 eq eq-synth eq-placed early bench ci signoff
 
 help:
-	@echo "targets: synth synth-g3 eq eq-synth eq-placed early bench ci signoff, and those of the layout flow"
+	@echo "targets: synth synth-g3 eq eq-synth eq-placed early bench ci signoff views views-check, and those of the layout flow"
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -82,4 +83,6 @@ signoff:
 	$(MAKE) check-targets SPEF_DIR=$(SIGNOFF_DIR)/full/parasitics
 	$(MAKE) scan-sim
 	$(MAKE) xprop-sim
-	@echo "== sign-off and own checks passed"
+	$(MAKE) views
+	$(MAKE) views-check
+	@echo "== sign-off, own checks and hand-off views passed"
