@@ -92,3 +92,10 @@ picture-routed: doc/layout_routed.png
 
 doc/layout_routed.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ PLACED_DEF=$(LAYOUT_DIR)/final.def PICTURE_ROUTES=1 $(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl
+
+# Draw the clock trunk, its taps, the gate stages, the pads and the SRAM branches
+.PHONY: picture-clock
+picture-clock: doc/clock_trunk.png
+
+doc/clock_trunk.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PLACED_DEF=$(LAYOUT_DIR)/final.def PICTURE_CLOCK=1 $(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl

@@ -20,6 +20,31 @@ if {[info exists ::env(PICTURE_ROUTES)]} {
   gui::set_display_controls "Nets/Clock" visible true
 }
 
+# Show the clock trunk, its taps, the gate stages and the pads in place of the units
+if {[info exists ::env(PICTURE_CLOCK)]} {
+  foreach layer {M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Clock" visible true
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match clk_trunk* [$net getName]] || [string match clk_tap* [$net getName]]} {
+      gui::highlight_net [$net getName] 0
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf_trunk* $name] || [string match clkbuf_tap* $name]} {
+      gui::highlight_inst $name 0
+    } elseif {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_free* $name]} {
+      gui::highlight_inst $name 1
+    } elseif {[string match clkpad* $name]} {
+      gui::highlight_inst $name 2
+    } elseif {[string match clkbuf_sram* $name]} {
+      gui::highlight_inst $name 4
+    }
+  }
+}
+
 # Color the cells of each unit, because cells this small are not drawn at the scale of the whole block
 set units {
   *.u_detect.* 0
@@ -32,7 +57,7 @@ set units {
   u_frame.* 6
 }
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] || [info exists ::env(PICTURE_CLOCK)]} {
     continue
   }
   set name [string map {\\ ""} [$inst getName]]
