@@ -72,6 +72,11 @@ ci:
 	$(MAKE) xprop-sim
 	$(MAKE) eq
 	$(MAKE) early
+	$(MAKE) gds
+	$(MAKE) check-targets
+	$(MAKE) scan-sim
+	$(MAKE) views
+	$(MAKE) views-check
 	@echo "== ci passed"
 
 # Whole sign-off from the sources to the GDS, then the project's own checks
