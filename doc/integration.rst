@@ -73,5 +73,85 @@ chain 7 behind a lockup latch.
 Hand-off views
 --------------
 
-The GDS, netlist, LEF abstract, Liberty timing views per corner and the SDC are
-built by the flow once the block is routed. They are not part of this release.
+The views are written from the routed database by ``make views``, into
+``build/chiniot_lse/views``. Run ``make views-check`` afterwards. It compares
+the views with the layout's netlist and DEF and fails on a missing file or
+section. To write the views of another layout, give ``LAYOUT_DIR`` and
+``VIEWS_DIR`` on the command line.
+
+========================= ========================================================
+File                      Content
+========================= ========================================================
+``chiniot_lse.gds``       the routed layout, with the standard cells merged in
+                          and the SRAMs as empty cells
+``chiniot_lse.v``         the routed netlist, without fill and tap cells
+``chiniot_lse.lef``       the abstract: outline, signal pins, VDD and VSS on the
+                          M9 straps, and an obstruction over the whole outline on
+                          each layer from M1 to M9
+``chiniot_lse_SS.lib``    timing model at SS, 0.63 V, 100 C
+``chiniot_lse_TT.lib``    timing model at TT, 0.70 V, 25 C
+``chiniot_lse_FF.lib``    timing model at FF, 0.77 V, 0 C
+``chiniot_lse.spef``      the routed parasitics, one set for every corner
+``chiniot_lse_func.sdc``  constraints of the functional mode
+``chiniot_lse_shift.sdc`` constraints of scan shift
+``chiniot_lse_pins.csv``  the pin order
+========================= ========================================================
+
+Each timing model is written in a run of its own with only that corner's cell
+libraries read, because a run with several corners gives the fast model the
+slow clock-to-output. The model times the functional mode with the routed
+parasitics and propagated clocks. Its constraints are a copy of the block's
+constraints without ``set_driving_cell``, because the model would otherwise
+count the driving cell into every arc. Every arc is measured from the ``clk``
+or ``reg_clk`` pin, so it includes the block's own clock insertion delay. The
+model gives that delay as the clock tree path of each clock pin, so your tree
+can be balanced against it. A timer that keeps the top's clocks ideal takes it
+off again. ``make views-check`` prints these figures of each model; those below
+come from the layout of the third whole sign-off run (commit 231de93), at the
+first entry of each table (the smallest slew and load):
+
+======================================= ============ ============ ============
+Figure                                  SS           TT           FF
+======================================= ============ ============ ============
+``lum_ready`` clock-to-output           441.4 ps     319.9 ps     252.3 ps
+Clock-to-output of ``phase_g_data[12]`` 485.4 ps     350.2 ps     274.4 ps
+Largest setup at the north inputs       -46.8 ps     -60.6 ps     -64.9 ps
+Largest hold at the north inputs        187.2 ps     147.5 ps     128.9 ps
+Setup slack inside the block            28.8 ps      165.8 ps     241.2 ps
+Hold slack inside the block             12.5 ps      5.4 ps       1.3 ps
+======================================= ============ ============ ============
+
+``phase_g_data[12]`` is the latest output. The setup and hold figures are
+measured at the ``clk`` pin, so the block's
+insertion delay makes the setup figures negative. The slacks are those of the
+run that writes each model, with the routed parasitics and without the driving
+cell.
+
+The constraints of each mode are written from the routed design, with the
+clock tree built and the parasitics read, as sign-off evaluates them. They
+are plain SDC, with no mode variable and none of the flow's scripts, so any
+timer reads them with the netlist and the SPEF and times the block as
+sign-off did. Clocks are propagated, and every port delay refers to the
+register nearest the mean clock arrival through ``-reference_pin``. The
+driving cell and the 10 fF load at the ports are the block's own budget, so
+replace them with the top's drivers and loads when you time the block in
+place.
+
+The pin order lists every signal pin with its direction, edge, layer and the
+center of its shape in um from the die's lower left corner. The edges follow
+in the order north, south and west (the east edge has no pins). Pins run west
+to east along the long edges and south to north along the west edge.
+
+The views have these limits:
+
+- The SRAMs have only a typical Liberty view, which every corner reads under
+  the 10% derate of the constraints. Figures on paths through an SRAM are
+  estimates at every corner.
+- The platform ships no layout for its SRAMs, so the GDS holds each of them as
+  an empty cell of the macro's name, which the chip's GDS merge must fill.
+- The platform's extraction rules have one corner, so one SPEF serves all
+  three corners.
+- The model has no exceptions that end at a port. The one-cycle bound on the
+  scan outputs is therefore not in it, and they show a plain clock-to-output
+  arc.
+- Shift mode has constraints but no timing model.

@@ -192,20 +192,20 @@ Memories
 Every SRAM sits behind a wrapper (``lse_ram_*``). Read data is valid in the
 cycle after the read.
 
-==================== ============================ ======= ===================================================
-Memory (instance)    Macro                        Count   Users, in priority order
-==================== ============================ ======= ===================================================
-Row store            fakeregfile_128x64 (1R1W)    3       detector alone
+====================== ============================ ======= ===================================================
+Memory (instance)      Macro                        Count   Users, in priority order
+====================== ============================ ======= ===================================================
+Row store              fakeregfile_128x64 (1R1W)    3       detector alone
 (``u_row_store``)
-Cluster list         fakeram_256x128              3       register port; then detector during a frame,
-(``u_cluster_list``)                                      solver and allocator after it
-Tile map             fakeram_256x128              3       renderer; register port; allocator
+Cluster list           fakeram_256x128              3       register port; then detector during a frame,
+(``u_cluster_list``)                                        solver and allocator after it
+Tile map               fakeram_256x128              3       renderer; register port; allocator
 (``u_tile_map``)
-Lens bank A, B       fakeram_256x64               6       renderer (front bank); register port; allocator
-(``u_lens_a``, ``_b``)                                    (back bank)
-Drive tables         fakeram_256x64               6       register port; renderer
+Lens bank A, B         fakeram_256x64               6       renderer (front bank); register port; allocator
+(``u_lens_a``, ``_b``)                                      (back bank)
+Drive tables           fakeram_256x64               6       register port; renderer
 (``u_drive``)
-==================== ============================ ======= ===================================================
+====================== ============================ ======= ===================================================
 
 Word formats:
 
@@ -259,10 +259,33 @@ them. Per slice the macros take 75.2 um of width, and back-to-back pairs about
 8 um with their halos, which leaves about 21 um between macro edges, 17 um
 placeable, for each channel.
 
-``clk`` enters at the north midpoint and drives a balanced trunk on M6 and M7 to
-eight taps, one per 55 um. Every sink has the same depth below its tap. SRAM
-clock pins are balanced with the registers around them. The insertion budget at
-SS is 130 ps for the trunk and 170 ps for the local trees, against 350 ps.
+``clk`` enters at the north midpoint. A root buffer there drives a binary
+trunk along the band north of the macros: two buffers at a quarter and three
+quarters of the core width, four at its eighths, and below each of these two
+taps, eight in all, one per 54 um of width. The trunk and tap nets route on M6
+and M7 at double spacing. These layers allow no width between 32 and 160 nm, so
+the trunk keeps the single width. Each tap is a column of three buffers, which
+share the tap's loads from south to north so that no tap net spans the core's
+height.
+
+Below its tap every register has one gate stage. Each unit's clock gate is
+copied for each group of up to 160 of its registers within a tap's reach, and
+the copies share the unit's enable and test enable. The registers without a
+gate get a buffer at the same place in the tree. The gate stages are LVT ICGx3
+gates and BUFx12f buffers. The tree builder builds a local tree of one to three
+levels below each stage, within 40 ps of skew. Each SRAM clock pin hangs on a
+branch of two buffers from its stage. The first buffer is sized so that the
+macro's clock comes 3 ps ahead of the last register of its stage. Stages that
+the clock reaches early are padded after the gate with buffers or delay cells
+until the last register of every stage lies within 6 ps of the latest. The
+padding runs on the placement estimates after the tree and again on the global
+routes. Every clock cell is LVT.
+
+The insertion budget at SS was 130 ps for the trunk and 170 ps for the local
+trees, against 350 ps. In the layout of the third whole sign-off run (commit
+231de93) the clock reaches the tap outputs in 171 to 193 ps and the registers in
+294 to 326 ps, at SS on sign-off's parasitics: the trunk takes 40 to 60 ps more
+than its budget and the local trees 35 to 50 ps less.
 
 Signals route on M1 to M7. Power uses M1 and M2 rails and M8 and M9 straps, fed
 from bump sites every 50 um in two rows along the strip. M9 straps repeat every

@@ -14,10 +14,11 @@ placement           3c9bdd8   placement    +34.7      0        --       --      
 first sign-off      e473515   GDS          +34.1      0        +8.2 FF  0          7,533  6,963 um2    ``signoff_first.rst``
 power grid          26fda8e   GDS          +39.7      0        +3.4 FF  0          0      --           ``power_grid.rst``
 second sign-off     26fda8e   sign-off     +39.7      0        +3.4 FF  0          0      6,975 um2    ``signoff_second.rst``
+third sign-off      869cd8a   sign-off     +38.1      0        +2.0 FF  0          0      7,073 um2    ``signoff_third.rst``
 =================== ========= ============ ========== ======== ======== ========== ====== ============ =================================
 
 Cell area counts standard cells alone, without the 17,697 um2 of macros. The
 DRC count is the sign-off deck's markers beyond those of stock blocks.
 
-``signoff.csv`` holds the main figures of the second whole run, written by the
-sign-off command with ``--record``.
+``signoff.csv`` holds the main figures of the latest whole run, the third,
+written by the sign-off command with ``--record``.

@@ -17,39 +17,45 @@ banks and drive tables back to back, with the logic in the channels between.
 
 ## Status
 
-The block reached **SIGNOFF PASS** in both modes at SS, TT and FF in the second
-whole sign-off run (runs/signoff_second.rst: layout of commit 26fda8e, sign-off
-configuration of commit c01c520), and the project's own checks of skew,
-insertion delay, hold-buffer and SLVT shares, the floorplan, the scan shift and
-the four-state reset passed on the same layout. RTL is frozen (see below).
-Figures on SRAM paths rest on the typical-only fakeram views and are estimates.
-The first whole run and the power-grid fix that followed are recorded in
-runs/signoff_first.rst and runs/power_grid.rst.
+The block reached **SIGNOFF PASS** in both modes at SS, TT and FF in the third
+whole sign-off run (record "Third whole sign-off run" in `runs/`: layout and
+sign-off configuration of commit 869cd8a, whose layout is that of commit
+231de93), with the clock trunk that the plan lays out: a binary trunk from the
+clock pin to eight taps, one gate stage per unit and tap, local trees below the
+stages, SRAM branches sized to their stage, and padded early stages. The
+project's own checks of skew, insertion delay, hold-buffer and SLVT shares, the
+floorplan, the scan shift and the four-state reset passed on the same layout,
+and the hand-off views were built from it and checked (`make views
+views-check`). RTL is frozen (see below). Figures on SRAM paths rest on the
+typical-only fakeram views and are estimates. The earlier runs are recorded in
+`runs/` (table in its README).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, both modes, extracted | slack 0 or more | +39.7 ps | runs/signoff_second.rst |
-| Hold at FF, both modes, extracted | slack 0 or more | +3.4 ps | runs/signoff_second.rst |
-| Placed setup at SS, ideal clocks | WNS no worse than -47 ps | +34.7 ps, TNS 0 | runs/placement.rst |
+| Setup at SS, both modes, extracted | slack 0 or more | +38.1 ps | third whole sign-off run |
+| Hold at FF, both modes, extracted | slack 0 or more | +2.0 ps | same |
+| Placed setup at SS, ideal clocks | WNS no worse than -47 ps | +34.7 ps, TNS 0 | placement run |
 | Sustained phase pixels, three colors | 6.0 Gpix/s or more (3.0 needed) | 6.376 Gpix/s | bench, workload |
 | Line-request latency | 16 cycles or less | 14 (line 0), 13 other lines | bench, workload |
-| Clock skew, flops and SRAM clock pins | 80 ps or less | 38.2 ps SS, 26.4 TT, 22.9 FF | own clock report, runs/signoff_second.rst |
-| Insertion delay | 350 ps or less | 314.4 ps at SS | same |
+| Clock skew, flops and SRAM clock pins | 80 ps or less | 32.1 ps SS, 28.3 TT, 28.6 FF | own clock report, third whole sign-off run |
+| Insertion delay | 350 ps or less | 325.8 ps at SS | same |
 | Hold buffers | under 10% of cell area | 3.48% | same |
-| SLVT share | 25% of cells or less | 0.61% | same |
-| Static IR drop | 3% per rail | 1.62% VDD, 2.31% VSS | runs/signoff_second.rst |
-| DRC beyond stock blocks | none | 0 | runs/signoff_second.rst |
-| Cells | about 50,000 planned | 37,340 after synthesis, GENERATORS = 2 | runs/trial_synthesis.rst |
-| Starting utilization | 52% | 51.95% at the floorplan, 53.8% routed | runs/placement.rst, runs/signoff_second.rst |
-| Outline | 4:1 strip | die 433.7 x 111.8 um, core 429.4 x 107.5 um | runs/placement.rst |
-| Scan | full scan, 8 chains | 8,713 flops, 8 chains of 1,089 to 1,090, shift simulation passes | runs/placement.rst |
-| Line and branch coverage | 90% | 99.5%, 99.1% | runs/signoff_second.rst |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | runs/signoff_second.rst |
+| SLVT share | 25% of cells or less | 0.50% | same |
+| Static IR drop | 3% per rail | 1.64% VDD, 2.32% VSS | third whole sign-off run |
+| DRC beyond stock blocks | none | 0 | same |
+| Cells | about 50,000 planned | 37,340 after synthesis, GENERATORS = 2 | trial synthesis run |
+| Starting utilization | 52% | 51.95% at the floorplan, 54.02% routed | placement run, third whole sign-off run |
+| Outline | 4:1 strip | die 433.7 x 111.8 um, core 429.4 x 107.5 um | placement run |
+| Scan | full scan, 8 chains | 8,713 flops, 8 chains of 1,089 to 1,090, shift simulation passes | placement run, third whole sign-off run |
+| Line and branch coverage | 90% | 99.5%, 99.1% | third whole sign-off run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | same |
 
-Open items: the clock tree is the tool's own, bounded to 40 ps of skew, not the
-plan's hand-placed trunk with eight taps; the hand-off views (LEF abstract,
-Liberty per corner, SPEF, pin order) are not built yet; the SRAM figures rest on
-the typical-only fakeram views and are estimates. `signoff/pending` holds one
+Open items: below each tap the local trees have one to three levels, and pads
+even out their delay rather than their depth; the trunk keeps the single width
+at double spacing, because M6 and M7 allow no width between 32 and 160 nm; the
+trunk takes 40 to 60 ps more than its 130 ps budget and the local trees 35 to
+50 ps less; the sign-off DRC deck samples 106 of the die's 528 windows; hold at FF leaves 2.0 ps of margin; the SRAM figures rest on the
+typical-only fakeram views and are estimates. `signoff/pending` holds one
 project row: the locked cell ceiling, which is twice the requirements' planned
 size.
 
@@ -70,13 +76,17 @@ It runs the sign-off command's lock, design, bench and mutant checks, synthesis,
 the layout flow through placement, the floorplan check (and its check on broken
 inputs), the scan shift simulation on the placed netlist, the four-state reset
 simulation, the equivalence check of the synthesized and the placed netlists
-against the RTL, and early sign-off of the placed design. It took about
-12 minutes with 4 jobs in the CI run of commit 479fefe.
+against the RTL, early sign-off of the placed design, then the clock trunk,
+routing and GDS, the clock report on the layout's own parasitics, the scan shift
+simulation on the final netlist, and the hand-off views with their check. It
+took 20 minutes on a fresh clone of commit 20325a9, beside a whole sign-off run.
 
-`make signoff` rebuilds the block from the sources to the GDS and runs the whole
-sign-off and the project's own checks (about an hour). Other targets: `make synth`, `make synth-g3` (the trial count with three
-generators), `make floorplan`, `make place`, `make picture`, `make eq`,
-`make early`, `make bench`.
+`make signoff` rebuilds the block from the sources to the GDS, runs the whole
+sign-off and the project's own checks, and builds and checks the hand-off views
+(about an hour). Other targets: `make synth`, `make synth-g3` (the trial count
+with three generators), `make floorplan`, `make place`, `make picture`,
+`make picture-routed`, `make picture-clock`, `make views`, `make views-check`,
+`make eq`, `make early`, `make bench`.
 
 The project needs the installed sign-off command `signoff`, OpenROAD, Verilator,
 KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts
@@ -97,6 +107,6 @@ that the flow calls, their versions and the step each one runs are listed in
 | `checks/` | the project's own checks: floorplan and scan, clock skew and insertion, hold-buffer and SLVT shares |
 | `tests/` | test cases, the scan shift and the four-state reset simulations |
 | `signoff/` | sign-off configuration and the specification's locked limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes with the hand-off views, pictures |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool-specific scripts and notes |
