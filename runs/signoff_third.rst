@@ -107,6 +107,12 @@ Tree builder's root buffer under each stage removed        358.1 ps
 Stage groups cut to equal sizes                            347.2 ps
 ========================================================== ==========
 
+Stage groups filled nearest first up to 160 (or 180) registers, with parts
+under 16 folded into their neighbours, reached 326.3 ps (326.8 ps) at the tree
+stage and gave more local trees of two levels (65 of 75 against 58), but
+41.4 ps (40.3 ps) of skew after routing on the flow's own extraction, against
+32.0 ps for the built grouping, which therefore stayed.
+
 The first trunk, with one ICGx1 per unit and tap and the SRAM buffers hung on
 a leaf's parent, reached 357.7 ps, with the SRAMs 10 to 25 ps after their
 flops. ICGx3 stages, the SRAM branch from the stage and the second balancing on

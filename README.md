@@ -79,7 +79,7 @@ simulation, the equivalence check of the synthesized and the placed netlists
 against the RTL, early sign-off of the placed design, then the clock trunk,
 routing and GDS, the clock report on the layout's own parasitics, the scan shift
 simulation on the final netlist, and the hand-off views with their check. It
-took 20 minutes on a fresh clone of commit 20325a9, beside a whole sign-off run.
+took 19 minutes on a fresh clone of commit 2868000.
 
 `make signoff` rebuilds the block from the sources to the GDS, runs the whole
 sign-off and the project's own checks, and builds and checks the hand-off views
