@@ -109,7 +109,7 @@ Stage groups cut to equal sizes                            347.2 ps
 
 Stage groups filled nearest first up to 160 (or 180) registers, with parts
 under 16 folded into their neighbours, reached 326.3 ps (326.8 ps) at the tree
-stage and gave more local trees of two levels (65 of 75 against 58), but
+stage and gave more local trees of two levels (64 of 74 against 58), but
 41.4 ps (40.3 ps) of skew after routing on the flow's own extraction, against
 32.0 ps for the built grouping, which therefore stayed.
 
