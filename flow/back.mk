@@ -3,7 +3,6 @@
 # Clock trunk: a binary trunk from the clock pin to eight taps along the
 # strip, and below each tap one stage of clock gates and buffers
 export CLOCK_TAPS = 8
-export CLOCK_TRUNK_HEIGHT =
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_TAP_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_TAP_DRIVERS = 3
@@ -30,8 +29,7 @@ export CTS_MAX_SKEW = 40
 export CTS_MAX_SLEW = 50
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 30
-# The trunk nets, which reach no register, get double spacing. M6 and M7 allow
-# no width between 32 and 160 nm, so their width stays single.
+# The local trees' nets above the leaves get the tree builder's double spacing
 export CTS_NDR = full
 export CTS_SRAM_BUFFER = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_PINS = clk rclk wclk

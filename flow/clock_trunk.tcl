@@ -83,6 +83,17 @@ proc clock_loads {net} {
   return $loads
 }
 
+# Tap of the group with the most loads
+proc largest_group {groups} {
+  set largest ""
+  dict for {tap members} $groups {
+    if {$largest eq "" || [llength $members] > [llength [dict get $groups $largest]]} {
+      set largest $tap
+    }
+  }
+  return $largest
+}
+
 # Split loads by tap, and fold a group under the size floor into the
 # nearest group of the same branch that is large enough
 proc loads_by_tap {iterms} {
@@ -91,12 +102,7 @@ proc loads_by_tap {iterms} {
     lassign [iterm_point $iterm] x y
     dict lappend groups [tap_of $x] $iterm
   }
-  set largest ""
-  dict for {tap members} $groups {
-    if {$largest eq "" || [llength $members] > [llength [dict get $groups $largest]]} {
-      set largest $tap
-    }
-  }
+  set largest [largest_group $groups]
   foreach tap [dict keys $groups] {
     if {$tap ne $largest && [llength [dict get $groups $tap]] < $::env(CLOCK_GROUP_MIN_SINKS)} {
       set nearest $largest
@@ -204,7 +210,7 @@ proc build_clock_trunk {clock_port} {
   set port_box [[$block findBTerm $clock_port] getBBox]
   set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 
-  # Trunk height: the middle of the band north of the macros, or a share of the core's height
+  # Trunk height: the middle of the band north of the macros
   set macro_top [$core yMin]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -212,9 +218,6 @@ proc build_clock_trunk {clock_port} {
     }
   }
   set trunk_y [expr {($macro_top + [dbu $::env(MACRO_HALO)] + [$core yMax]) / 2}]
-  if {$::env(CLOCK_TRUNK_HEIGHT) ne ""} {
-    set trunk_y [expr {[$core yMin] + $::env(CLOCK_TRUNK_HEIGHT) * ([$core yMax] - [$core yMin])}]
-  }
 
   # Take every load off the port net
   set loads [clock_loads $port_net]
@@ -233,12 +236,7 @@ proc build_clock_trunk {clock_port} {
     set gated_net [[$gate findITerm $::env(CLOCK_GATE_OUTPUT)] getNet]
     set gated [clock_loads $gated_net]
     set groups [loads_by_tap [concat [dict get $gated registers] [dict get $gated macros]]]
-    set largest ""
-    dict for {tap members} $groups {
-      if {$largest eq "" || [llength $members] > [llength [dict get $groups $largest]]} {
-        set largest $tap
-      }
-    }
+    set largest [largest_group $groups]
     dict for {tap tap_members} $groups {
       set index 0
       foreach members [split_group $tap_members] {
@@ -316,11 +314,7 @@ proc build_clock_trunk {clock_port} {
       set part_points {}
       foreach keyed_entry [lrange $keyed [expr {$part * $count / $drivers}] [expr {($part + 1) * $count / $drivers - 1}]] {
         set stage [lindex $keyed_entry 1 0]
-        set input [$stage findITerm [lindex $::env(CLOCK_BUFFER_PINS) 0]]
-        if {$input eq "NULL"} {
-          set input [$stage findITerm $::env(CLOCK_GATE_INPUT)]
-        }
-        $input connect $net
+        [stage_input $stage] connect $net
         lappend part_points [inst_center $stage]
       }
       if {[llength $part_points] == 0} {
@@ -390,8 +384,9 @@ proc build_clock_trunk {clock_port} {
 
 # Give each SRAM clock pin a branch of two buffers from its gate stage's
 # net: the first stands beside the stage and is sized later to match the
-# flops' depth, the second drives the pin from beside the macro edge. A macro pin of 25 fF on a leaf of
-# flops, or a buffer hung on a leaf's parent, would slow the flops around it.
+# flops' depth, the second drives the pin from beside the macro edge. A macro
+# pin of 25 fF on a leaf of flops, or a buffer hung on a leaf's parent, would
+# slow the flops around it.
 proc hang_macro_pins {sram_pins} {
   set branches {}
   foreach {iterm root} $sram_pins {
@@ -404,8 +399,7 @@ proc hang_macro_pins {sram_pins} {
     set pin_name [iterm_name $iterm]
     set last [insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) -load_pins [get_pins $pin_name] \
       -location [list [um $x] [um $y]] -buffer_name clkbuf_sram -net_name clknet_sram]
-    set driver [net_driver [$iterm getNet]]
-    set input [[$driver getInst] findITerm [lindex $::env(CLOCK_BUFFER_PINS) 0]]
+    set input [$last findITerm [lindex $::env(CLOCK_BUFFER_PINS) 0]]
     insert_buffer -buffer_cell [lindex $::env(CLOCK_MACRO_BUFFERS) 0] -load_pins [get_pins [iterm_name $input]] \
       -location [list [um $stage_x] [um $stage_y]] -buffer_name clkbuf_sram -net_name clknet_sram
     set first [[net_driver [$input getNet]] getInst]
@@ -482,14 +476,19 @@ proc report_clock_stages {stages} {
   puts [format "%-60s %8s %8s %8s %8s %6s" "gate stage" "input" "output" "first" "last" "sinks"]
   foreach stage $stages {
     set net [[stage_output $stage] getNet]
-    set input [$stage findITerm [lindex $::env(CLOCK_BUFFER_PINS) 0]]
-    if {$input eq "NULL"} {
-      set input [$stage findITerm $::env(CLOCK_GATE_INPUT)]
-    }
     lassign [group_range $net] first last count
-    puts [format "%-60s %8.1f %8.1f %8.1f %8.1f %6d" [string map {\\ ""} [$stage getName]] [pin_arrival [iterm_name $input]] \
+    puts [format "%-60s %8.1f %8.1f %8.1f %8.1f %6d" [string map {\\ ""} [$stage getName]] [pin_arrival [iterm_name [stage_input $stage]]] \
       [pin_arrival [iterm_name [stage_output $stage]]] $first $last $count]
   }
+}
+
+# Clock pins of a gate stage, a buffer or a clock gate
+proc stage_input {stage} {
+  set input [$stage findITerm [lindex $::env(CLOCK_BUFFER_PINS) 0]]
+  if {$input eq "NULL"} {
+    set input [$stage findITerm $::env(CLOCK_GATE_INPUT)]
+  }
+  return $input
 }
 
 proc stage_output {stage} {
@@ -532,14 +531,14 @@ proc balance_gate_stages {stages} {
         set net [[stage_output $stage] getNet]
         set pad [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
           -location [list [um $x] [um $y]] -buffer_name clkpad -net_name clknet_pad]
+        if {$pad eq ""} {
+          error "clock trunk: no pad was inserted at [$stage getName]"
+        }
         estimate_parasitics $::clock_parasitics
         set new_last [lindex [group_range [[stage_output $stage] getNet]] 1]
         if {$new_last <= $aim + $tolerance / 2.0} {
           incr padded
           break
-        }
-        if {$pad eq ""} {
-          error "clock trunk: no pad was inserted at [$stage getName]"
         }
         remove_buffers [list $pad]
       }

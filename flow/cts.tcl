@@ -12,8 +12,6 @@ proc clock_wires {} {
 }
 clock_wires
 
-set block [ord::get_db_block]
-
 # Put a buffer on every port, so that no port meets logic directly
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
