@@ -21,15 +21,7 @@ set pin_side {
   lens_a west lens_b west drive_0 east drive_1 east
 }
 
-set failures 0
-proc result {item passed detail} {
-  if {$passed} {
-    puts "check: PASS $item: $detail"
-  } else {
-    puts "check: FAIL $item: $detail"
-    incr ::failures
-  }
-}
+source checks/result.tcl
 
 proc clean {object} {
   return [string map {\\ ""} [$object getName]]

@@ -17,15 +17,7 @@ set north_inputs {lum_valid lum_sof lum_data*}
 set clocked_outputs {lum_ready phase_*_valid phase_*_data* line_*_ready}
 set edge_order {north east south west}
 
-set failures 0
-proc result {item passed detail} {
-  if {$passed} {
-    puts "check: PASS $item: $detail"
-  } else {
-    puts "check: FAIL $item: $detail"
-    incr ::failures
-  }
-}
+source checks/result.tcl
 
 # Open a file, or fail the item when it is missing or empty
 proc open_view {path item} {
