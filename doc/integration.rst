@@ -10,9 +10,10 @@ the interface document.
 Outline and pins
 ----------------
 
-The core is sized from the measured cell area at 52% utilization. The current
-run gives a die of 433.7 x 111.8 um and a core of 429.4 x 107.5 um. The outline
-is fixed at RTL freeze and does not change after that.
+The outline is fixed: a die of 433.728 x 111.780 um and a core of
+429.408 x 107.460 um, sized at RTL freeze to hold the measured cells and macros
+at 52% utilization. The layout's settings give these sizes directly, so the
+outline does not follow later changes of the netlist.
 
 ============ ============================================ =====================
 Edge         Pins                                         Layer

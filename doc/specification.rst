@@ -245,9 +245,14 @@ Floorplan and clocking
 
 The outline is a 4:1 strip between the HDR image pipeline (north) and the
 modulator drive block (south). The first plan assumed 7,500 um2 of cells and
-17,697 um2 of macros at 52% utilization, a core of about 440 x 110 um. With the
-measured 6,300 um2 of cells after the scan swap, 52% gives a core of
-429.4 x 107.5 um. Three color
+17,697 um2 of macros at 52% utilization, a core of about 440 x 110 um. The
+outline was fixed at RTL freeze from the measured netlist: 6,276 um2 of cells
+(each flop counted at the area of its scan twin) and 17,696 um2 of macros fill
+52% of a core of 429.408 x 107.460 um, 398 rows of 7,952 sites, inside a margin
+of 2.16 um (eight rows), a die of 433.728 x 111.780 um. The layout's settings
+hold these sizes themselves, so that no later netlist or setting moves the
+outline, and the floorplan stops if the cells would fill more of the rows' free
+area than the placement density (55%); at freeze they fill 31.4%. Three color
 slices of about 147 um stand side by side, red west, green under the clock pin,
 blue east. In each slice, from west to east: the row store, channel A
 (detector, solver, allocator), the cluster list and the tile map back to back,

@@ -21,12 +21,10 @@ export LIB_FILES = $(foreach vt,RVT LVT SLVT,$(foreach group,$(LIB_GROUPS),$(PLA
 # Repairs in this flow use RVT and LVT, and leave SLVT to the later stages
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* *_ASAP7_75t_SL
 
-# Floorplan: a strip of four to one, sized from the netlist until the outline is frozen
-export CORE_UTILIZATION = 52
-export CORE_ASPECT = 4
-export CORE_MARGIN = 2.16
-export CORE_WIDTH ?=
-export CORE_HEIGHT ?=
+# Floorplan: the outline fixed at RTL freeze, a strip of four to one whose core
+# held the measured cells and macros at 52%; the margin is eight rows
+export DIE_AREA = 0 0 433.728 111.780
+export CORE_AREA = 2.16 2.16 431.568 109.620
 export COLOR_SLICES = 3
 export MACRO_BAND_HEIGHT = 88
 export MACRO_HALO = 2

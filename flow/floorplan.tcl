@@ -31,25 +31,19 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %d macros of %.0f um2, cells of %.0f um2 with scan" [llength $macros] $macro_area $cell_area]
 
-# Size a strip at the starting utilization, unless the outline is frozen
-if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
-  set core_width $::env(CORE_WIDTH)
-  set core_height $::env(CORE_HEIGHT)
-} else {
-  set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-  set core_height [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
-  set core_width [expr {$core_height * $::env(CORE_ASPECT)}]
+# The outline is fixed: the die and the core come from the settings, on the
+# site and row grid, whatever the netlist measures
+lassign $::env(DIE_AREA) die_x0 die_y0 die_width die_height
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set rows [expr {[dbu $core_height] / $row_height}]
+set sites [expr {[dbu $core_width] / $site_width}]
+if {$die_x0 != 0 || $die_y0 != 0 || $rows != round($rows) || $sites != round($sites)
+    || $core_x0 < 0 || $core_y0 < 0 || $core_x1 > $die_width || $core_y1 > $die_height} {
+  error [format "floorplan: core %s does not lie on the rows and sites inside die %s" $::env(CORE_AREA) $::env(DIE_AREA)]
 }
-set rows [expr {round([dbu $core_height] / $row_height)}]
-set sites [expr {round([dbu $core_width] / $site_width)}]
-set core_height [um [expr {int($rows * $row_height)}]]
-set core_width [um [expr {int($sites * $site_width)}]]
-set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $::env(MAKE_TRACKS)
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
@@ -228,5 +222,19 @@ set core_area [expr {$core_width * $core_height}]
 puts [format "floorplan: utilization %.2f%% (cells and macros), %.2f%% with %.0f um2 of taps" \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
   [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}] $tap_area]
+
+# Stop if the cells no longer fit the rows' free area at the placement density
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set free_area [expr {$row_area - $tap_area}]
+set density [expr {$cell_area / $free_area}]
+puts [format "floorplan: cells fill %.1f%% of the rows' free %.0f um2, placement density %.0f%%" \
+  [expr {100.0 * $density}] $free_area [expr {100.0 * $::env(PLACE_DENSITY)}]]
+if {$density > $::env(PLACE_DENSITY)} {
+  error "floorplan: the cells do not fit the fixed core at the placement density"
+}
 
 write_stage floorplan

@@ -51,7 +51,8 @@ CHECK_RUN = $(OPENROAD) -no_init -no_splash -exit checks/floorplan_check.tcl
 check-floorplan: $(LAYOUT_DIR)/placed.odb
 	FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(LAYOUT_DIR)/placed.def $(CHECK_RUN)
 
-# The check must fail on a flipped macro, on a moved pin and on a wrong setting
+# The check must fail on a flipped macro, on a moved pin and on a wrong setting,
+# and the floorplan must stop where the cells overfill the core
 BAD_DIR = $(LAYOUT_DIR)/bad
 
 check-floorplan-bad: $(LAYOUT_DIR)/placed.odb
@@ -72,6 +73,10 @@ check-floorplan-bad: $(LAYOUT_DIR)/placed.odb
 	@! MAX_ROUTING_LAYER=M9 FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(LAYOUT_DIR)/placed.def $(CHECK_RUN) > $(BAD_DIR)/layer.log 2>&1 \
 	  || { echo "check: a signal layer of M9 passed"; exit 1; }
 	@grep "check: FAIL" $(BAD_DIR)/layer.log
+	@echo "check: a floorplan whose cells overfill the fixed core at the placement density"
+	@! LAYOUT_DIR=$(BAD_DIR)/fit PLACE_DENSITY=0.30 $(PNR_RUN) flow/floorplan.tcl > $(BAD_DIR)/fit.log 2>&1 \
+	  || { echo "check: an overfilled core passed"; exit 1; }
+	@grep "do not fit the fixed core" $(BAD_DIR)/fit.log
 	@echo "check: every broken input failed, as it must"
 
 # Draw the placed floorplan

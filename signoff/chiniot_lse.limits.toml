@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 50,000 cells
-cells = 100000
+# planned size, about 50,000 cells; the size check allows 1.5 times it
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
@@ -89,3 +89,9 @@ min = 6.0
 [[goal]]
 figure = "bench_line_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze: die 433.728 x 111.780 um
+[[goal]]
+figure = "die_area_um2"
+min = 48481
+max = 48483

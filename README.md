@@ -55,16 +55,18 @@ even out their delay rather than their depth; the trunk keeps the single width
 at double spacing, because M6 and M7 allow no width between 32 and 160 nm; the
 trunk takes 40 to 60 ps more than its 130 ps budget and the local trees 35 to
 50 ps less; the sign-off DRC deck samples 106 of the die's 528 windows; hold at FF leaves 2.0 ps of margin; the SRAM figures rest on the
-typical-only fakeram views and are estimates. `signoff/pending` holds one
-project row: the locked cell ceiling, which is twice the requirements' planned
-size.
+typical-only fakeram views and are estimates. `signoff/pending` is empty:
+the limits now hold the cell count to the planned 50,000 and the die to the
+fixed outline.
 
 ### RTL freeze
 
 The RTL is frozen from commit c01c520 on. Its last changes came from
 the first results (the luminance component order and the LVT clock gate).
-52% utilization of the measured cell area gives a die of 433.728 x 111.780 um
-and a core of 429.408 x 107.460 um, which is the outline to be fixed.
+52% utilization of the measured cell area gave a die of 433.728 x 111.780 um
+and a core of 429.408 x 107.460 um. That outline is now fixed in the layout's
+settings (die and core sizes), and the floorplan stops if the cells no longer
+fit the core at the placement density.
 
 ## Building and testing
 
