@@ -15,13 +15,18 @@ export CLOCK_GATE_OUTPUT = GCLK
 export CLOCK_GATE_CONTROLS = ENA SE
 export CLOCK_GROUP_MIN_SINKS = 16
 export CLOCK_GROUP_MAX_SINKS = 160
-export CLOCK_PAD_CELLS = HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
+# A pad drives its stage's branch buffers, so the pads run from delay cells to strong buffers
+export CLOCK_PAD_CELLS = HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_PAD_TOLERANCE = 6
 export CLOCK_PAD_ROUNDS = 8
 export CLOCK_MACRO_BUFFERS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 export CLOCK_MACRO_LEAD = 3
+export CLOCK_LEAF_SINKS = 24
+export CLOCK_BRANCH_FANOUT = 8
+export CLOCK_BRANCH_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_LEAF_BUFFERS = BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
-# Clock tree
+# Register-port clock tree
 export CTS_WIRE_LAYER = M5
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
@@ -29,7 +34,7 @@ export CTS_MAX_SKEW = 40
 export CTS_MAX_SLEW = 50
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 30
-# The local trees' nets above the leaves get the tree builder's double spacing
+# Its nets get the tree builder's double spacing
 export CTS_NDR = full
 export CTS_SRAM_BUFFER = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_PINS = clk rclk wclk

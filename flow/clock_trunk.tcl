@@ -119,16 +119,36 @@ proc loads_by_tap {iterms} {
   return $groups
 }
 
-# Cut a group into compact parts of at most the stage's fanout: seed each
-# part at the load farthest from the seeds so far, then move the seeds to
-# the middle of their loads a few times
+# Cut a group into compact parts of at most the stage's fanout
 proc split_group {members} {
-  set count [llength $members]
-  set parts [expr {($count + $::env(CLOCK_GROUP_MAX_SINKS) - 1) / $::env(CLOCK_GROUP_MAX_SINKS)}]
-  if {$parts <= 1} {
-    return [list $members]
+  set result {}
+  foreach part [split_points [iterm_points $members] $::env(CLOCK_GROUP_MAX_SINKS)] {
+    set part_members {}
+    foreach index $part {
+      lappend part_members [lindex $members $index]
+    }
+    lappend result $part_members
   }
-  set points [iterm_points $members]
+  return $result
+}
+
+# Cut points into compact parts of at most limit points each, as lists of
+# indices: balanced parts by halving, or else seed each part at the point
+# farthest from the seeds so far and move the seeds to the middle of their
+# points a few times
+proc split_points {points limit {balanced 0}} {
+  set count [llength $points]
+  set parts [expr {($count + $limit - 1) / $limit}]
+  set all {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend all $index
+  }
+  if {$parts <= 1} {
+    return [list $all]
+  }
+  if {$balanced} {
+    return [bisect_points $points $all $parts]
+  }
   set seeds [list [mean_point $points]]
   while {[llength $seeds] < $parts} {
     set farthest ""
@@ -155,11 +175,48 @@ proc split_group {members} {
     set seeds $moved
   }
   set result [lrepeat $parts {}]
-  foreach iterm $members point $points {
+  set index 0
+  foreach point $points {
     set part [lindex [nearest_seed $point $seeds] 0]
-    lset result $part [concat [lindex $result $part] [list $iterm]]
+    lset result $part [concat [lindex $result $part] [list $index]]
+    incr index
   }
-  return $result
+  set kept {}
+  foreach part $result {
+    if {[llength $part] > 0} {
+      lappend kept $part
+    }
+  }
+  return $kept
+}
+
+# Cut points into parts of equal size by halving them across their wider
+# side, as lists of indices
+proc bisect_points {points indices parts} {
+  if {$parts <= 1} {
+    return [list $indices]
+  }
+  set xs {}
+  set ys {}
+  foreach index $indices {
+    lassign [lindex $points $index] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach index $indices {
+    lappend keyed [list [lindex $points $index $axis] $index]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set low_parts [expr {$parts / 2}]
+  set cut [expr {int(round([llength $sorted] * double($low_parts) / $parts))}]
+  return [concat [bisect_points $points [lrange $sorted 0 [expr {$cut - 1}]] $low_parts] \
+    [bisect_points $points [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
 }
 
 proc nearest_seed {point seeds} {
@@ -630,4 +687,125 @@ proc macro_branches {} {
     }
   }
   return $branches
+}
+
+# Build the same two levels below every gate stage: branch buffers beside
+# the stage, and leaf buffers that drive the registers. Leaves are compact
+# groups of registers, each leaf buffer at the middle of its registers, and
+# branches compact groups of leaves.
+proc build_local_trees {group_nets} {
+  set leaves {}
+  set branch_nets {}
+  set leaf_nets {}
+  foreach net $group_nets {
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend registers $iterm
+      }
+    }
+    set base [string map {\\ "" [ _ ] _ . _ / _ clk_gated_ "" clk_ ""} [$net getName]]
+
+    # Group the registers into leaves
+    set leaf_points {}
+    set leaf_members {}
+    foreach part [split_points [iterm_points $registers] $::env(CLOCK_LEAF_SINKS) 1] {
+      set members {}
+      foreach index $part {
+        lappend members [lindex $registers $index]
+      }
+      lappend leaf_members $members
+      lappend leaf_points [mean_point [iterm_points $members]]
+    }
+
+    # Group the leaves under branches beside the stage, so that the stage
+    # drives a short net and the branch buffers drive the long wires
+    lassign [inst_center [[net_driver $net] getInst]] stage_x stage_y
+    set branch_index 0
+    set leaf_index 0
+    foreach part [split_points $leaf_points $::env(CLOCK_BRANCH_FANOUT)] {
+      set branch_net [new_net clknet_tree_branch_${base}_$branch_index]
+      clock_buffer clkbuf_tree_branch_${base}_$branch_index $::env(CLOCK_BRANCH_BUFFER) $net $branch_net $stage_x $stage_y
+      lappend branch_nets $branch_net
+      foreach index $part {
+        set leaf_net [new_net clknet_tree_leaf_${base}_$leaf_index]
+        foreach iterm [lindex $leaf_members $index] {
+          $iterm disconnect
+          $iterm connect $leaf_net
+        }
+        lassign [lindex $leaf_points $index] x y
+        lappend leaves [clock_buffer clkbuf_tree_leaf_${base}_$leaf_index [lindex $::env(CLOCK_LEAF_BUFFERS) end] \
+          $branch_net $leaf_net $x $y]
+        lappend leaf_nets $leaf_net
+        incr leaf_index
+      }
+      incr branch_index
+    }
+  }
+  puts [format "clock trunk: %d branch and %d leaf buffers below %d gate stages" \
+    [llength $branch_nets] [llength $leaves] [llength $group_nets]]
+  return [list $leaves [concat $branch_nets $leaf_nets]]
+}
+
+# Find the leaf buffers again in a saved design
+proc clock_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_tree_leaf_* [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+# Size the leaf buffers so that the leaves of each gate stage end together.
+# Every leaf is timed with each size in turn; a stage's aim is the latest of
+# its leaves at their fastest size, and each leaf takes the size that comes
+# nearest the aim without passing it by more than half the tolerance.
+proc size_leaf_buffers {leaves} {
+  set cells $::env(CLOCK_LEAF_BUFFERS)
+  foreach cell $cells {
+    foreach leaf $leaves {
+      $leaf swapMaster [master $cell]
+    }
+    estimate_parasitics $::clock_parasitics
+    foreach leaf $leaves {
+      set net [[stage_output $leaf] getNet]
+      dict set last $leaf $cell [lindex [group_range $net] 1]
+    }
+  }
+
+  # Aims per gate stage, the net that feeds the leaf's branch
+  set aims [dict create]
+  foreach leaf $leaves {
+    set stage_net [stage_net_of $leaf]
+    set fastest [tcl::mathfunc::min {*}[dict values [dict get $last $leaf]]]
+    if {![dict exists $aims $stage_net] || $fastest > [dict get $aims $stage_net]} {
+      dict set aims $stage_net $fastest
+    }
+  }
+  set counts [dict create]
+  foreach leaf $leaves {
+    set aim [dict get $aims [stage_net_of $leaf]]
+    set best ""
+    set best_error inf
+    foreach cell $cells {
+      set arrival [dict get $last $leaf $cell]
+      set error [expr {abs($arrival - $aim)}]
+      if {$arrival <= $aim + $::env(CLOCK_PAD_TOLERANCE) / 2.0 && $error < $best_error} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    $leaf swapMaster [master $best]
+    dict incr counts $best
+  }
+  estimate_parasitics $::clock_parasitics
+  puts "clock trunk: leaf sizes [dict get $counts]"
+}
+
+# The gate stage's net above a leaf: the input net of the leaf's branch buffer
+proc stage_net_of {leaf} {
+  set branch [[net_driver [[stage_input $leaf] getNet]] getInst]
+  return [[stage_input $branch] getNet]
 }

@@ -39,13 +39,15 @@ foreach net $group_nets {
   lappend stages [[net_driver $net] getInst]
 }
 
-# Build the local trees below the gate stages, and the register-port clock's tree, from LVT buffers
-set tree_nets [list reg_clk]
-foreach net $group_nets {
-  lappend tree_nets [$net getName]
+# Build two levels of buffers below every gate stage, at the trunk's spacing
+lassign [build_local_trees $group_nets] leaves local_nets
+foreach net $local_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
+
+# Build the register-port clock's tree from LVT buffers
 set_cts_config -apply_ndr $::env(CTS_NDR)
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+clock_tree_synthesis -clk_nets reg_clk -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -no_gate_clones
@@ -56,6 +58,7 @@ set ::clock_tree_built 1
 read_constraints
 clock_wires
 estimate_parasitics -placement
+size_leaf_buffers $leaves
 size_macro_buffers $sram_branches
 report_clock_stages $stages
 balance_gate_stages $stages
