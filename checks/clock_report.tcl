@@ -350,6 +350,60 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   lappend figures clock_insertion_${clock}_${corner}_ps [format %.1f $latest]
 }
 
+# Count the clock cells from the port to every sink, pads apart
+proc clock_levels {iterm} {
+  set levels 0
+  set pads 0
+  for {set step 0} {$step < 64} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match clkpad* [$driver getName]]} {
+      incr pads
+    } else {
+      incr levels
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      break
+    }
+  }
+  return [list $levels $pads]
+}
+
+puts ""
+foreach clock [lsort [dict keys $clock_arrivals]] {
+  set level_counts [dict create]
+  set pad_counts [dict create]
+  foreach entry [dict get $clock_arrivals $clock] {
+    set iterm [sta::sta_to_db_pin [dict get $sinks [lindex $entry 3]]]
+    lassign [clock_levels $iterm] levels pads
+    dict incr level_counts $levels
+    dict incr pad_counts $pads
+  }
+  foreach kind {level pad} {
+    set text($kind) {}
+    foreach count [lsort -integer [dict keys [set ${kind}_counts]]] {
+      lappend text($kind) "$count for [dict get [set ${kind}_counts] $count]"
+    }
+  }
+  puts [format "%-8s clock cells from the port to each sink, pads aside: %s" $clock [join $text(level) ", "]]
+  puts [format "%-8s pads on the way: %s" $clock [join $text(pad) ", "]]
+}
+
 # Sort the instances into macros, fill, taps and standard cells
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
