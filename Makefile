@@ -16,6 +16,9 @@ SYNTH_DIR ?= $(BUILD)/synth
 EQ_DIR := $(BUILD)/eq
 LAYOUT_DIR := $(BUILD)/layout
 SIGNOFF_DIR := build/signoff
+# Cores for a sign-off run, and its flags (--record for a run of record)
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 PLACED_DEF := $(LAYOUT_DIR)/placed.def
 PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
 
@@ -58,8 +61,8 @@ early: $(PLACED_DEF)
 
 # Testbench through sign-off
 bench:
-	@echo "== design, bench and mutant checks"
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/$(TOP).bench
+	@echo "== design, bench, coverage and mutant checks"
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/$(TOP).bench
 
 # Checks of every landing
 ci:
@@ -83,9 +86,11 @@ ci:
 signoff:
 	$(MAKE) gds
 	@echo "== whole sign-off run"
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_DIR)/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) check-floorplan
 	$(MAKE) check-targets SPEF_DIR=$(SIGNOFF_DIR)/full/parasitics
+	$(MAKE) port-hold SPEF_DIR=$(SIGNOFF_DIR)/full/parasitics
+	$(MAKE) port-hold-bad SPEF_DIR=$(SIGNOFF_DIR)/full/parasitics
 	$(MAKE) scan-sim
 	$(MAKE) xprop-sim
 	$(MAKE) views

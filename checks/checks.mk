@@ -17,7 +17,7 @@ SPEF_DIR ?= build/signoff/full/parasitics
 CLOCK_CORNERS ?= SS TT FF
 CLOCK_REPORT = $(OPENROAD) -no_init -no_splash -exit checks/clock_report.tcl
 
-.PHONY: check-targets check-targets-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad
+.PHONY: check-targets check-targets-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad port-hold port-hold-bad
 
 # Run the clock report once, keeping the exit code of the session
 # $(call clock_report,CORNER,LOG,SETTINGS)
@@ -141,3 +141,37 @@ xprop-sim-bad:
 	@grep -m 3 'lum_ready x' $(XPROP_DIR)/bad.log
 	@grep 'XPROP FAIL' $(XPROP_DIR)/bad.log
 	@echo "xprop-sim-bad: the unknown output failed, as it must"
+
+# Hold at the input ports at one corner in the functional mode, on the final
+# layout and sign-off's parasitics. Shift is left to sign-off, since the
+# timer passes no rising edge through a clock gate whose test enable is held.
+PORT_HOLD_CORNER ?= FF
+PORT_HOLD = $(OPENROAD) -no_init -no_splash -exit checks/port_hold.tcl
+
+# $(call port_hold,MODE,REPORT,SETTINGS)
+define port_hold
+{ CORNER=$(PORT_HOLD_CORNER) MODE=$(1) DEF=$(FINAL_DEF) SPEF_DIR=$(SPEF_DIR) FLOW_THREADS=$(FLOW_THREADS) $(3) $(PORT_HOLD) 2>&1; \
+  echo $$? > $(2).status; } | tee $(2) | grep -v '^\[INFO' || true
+endef
+
+port-hold:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== input hold at $(PORT_HOLD_CORNER) in the functional mode"
+	@$(call port_hold,func,$(CHECKS_DIR)/port_hold_$(PORT_HOLD_CORNER).rpt)
+	@[ "$$(cat $(CHECKS_DIR)/port_hold_$(PORT_HOLD_CORNER).rpt.status)" = 0 ] || { echo "port-hold: FAIL"; exit 1; }
+	@echo "port-hold: report in $(CHECKS_DIR)/port_hold_$(PORT_HOLD_CORNER).rpt"
+
+# The report must fail without its parasitics, and on a SPEF cut short at a net
+port-hold-bad:
+	@mkdir -p $(BAD_DIR)/no_parasitics $(BAD_DIR)/short_parasitics
+	@echo "== input hold without a SPEF"
+	@{ $(call port_hold,func,$(BAD_DIR)/port_hold_missing.rpt,SPEF_DIR=$(BAD_DIR)/no_parasitics); } > /dev/null
+	@[ "$$(cat $(BAD_DIR)/port_hold_missing.rpt.status)" != 0 ] || { echo "port-hold-bad: a missing SPEF passed"; exit 1; }
+	@grep "FAIL" $(BAD_DIR)/port_hold_missing.rpt
+	@echo "== input hold on the first 2,000 nets of $(SPEF_DIR)/$(PORT_HOLD_CORNER).spef"
+	@test -f $(SPEF_DIR)/$(PORT_HOLD_CORNER).spef || { echo "port-hold-bad: $(SPEF_DIR)/$(PORT_HOLD_CORNER).spef is missing"; exit 1; }
+	@awk '/^\*D_NET/ && ++nets > 2000 { exit } { print }' $(SPEF_DIR)/$(PORT_HOLD_CORNER).spef > $(BAD_DIR)/short_parasitics/$(PORT_HOLD_CORNER).spef
+	@{ $(call port_hold,func,$(BAD_DIR)/port_hold_short.rpt,SPEF_DIR=$(BAD_DIR)/short_parasitics); } > /dev/null
+	@[ "$$(cat $(BAD_DIR)/port_hold_short.rpt.status)" != 0 ] || { echo "port-hold-bad: a short SPEF passed"; exit 1; }
+	@grep "FAIL" $(BAD_DIR)/port_hold_short.rpt
+	@echo "port-hold-bad: every broken input failed, as it must"
