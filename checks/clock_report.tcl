@@ -404,6 +404,58 @@ foreach clock [lsort [dict keys $clock_arrivals]] {
   puts [format "%-8s pads on the way: %s" $clock [join $text(pad) ", "]]
 }
 
+# Report the late arrival at the outputs of each level of the clock trunk
+proc output_arrival {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  foreach pin {Y GCLK} {
+    set found [get_pins -quiet $name/$pin]
+    if {[llength $found] == 1} {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [[lindex $found 0] vertices] 0] rise max]
+      if {$path ne "NULL"} {
+        return [expr {[$path arrival] * 1e12}]
+      }
+    }
+  }
+  return ""
+}
+
+set level_arrivals [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set level ""
+  if {$name eq "clkbuf_trunk_root"} {
+    set level "root buffer"
+  } elseif {[regexp {^clkbuf_trunk_l([0-9]+)_} $name -> number]} {
+    set level "trunk level $number"
+  } elseif {[string match clkbuf_tap* $name]} {
+    set level "tap buffers"
+  } else {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match clk_tap* [[$iterm getNet] getName]]} {
+        set level "gate stages"
+      }
+    }
+  }
+  if {$level ne ""} {
+    set arrival [output_arrival $inst]
+    if {$arrival ne ""} {
+      dict lappend level_arrivals $level $arrival
+    }
+  }
+}
+if {[dict size $level_arrivals] > 0} {
+  puts ""
+  puts "clk      trunk outputs at $corner, late, in ps"
+  set levels [lsort [dict keys $level_arrivals]]
+  set ordered [concat [lsearch -all -inline $levels root*] [lsearch -all -inline $levels trunk*] \
+    [lsearch -all -inline $levels tap*] [lsearch -all -inline $levels gate*]]
+  foreach level $ordered {
+    set arrivals [dict get $level_arrivals $level]
+    puts [format "  %-16s %3d cells %7.1f to %7.1f" $level [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+}
+
 # Sort the instances into macros, fill, taps and standard cells
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
