@@ -52,6 +52,18 @@ has a register close to its pin and no logic in front of it, except
 asynchronous to ``clk`` in functional mode. In shift mode drive both clocks from
 one 10 ns source in phase.
 
+Every input has a minimum input delay of 0 ps against the same mean clock
+arrival, so the chip must hold each input until the block's registers see
+their clock. At FF the mean is 42.9 ps after the ``reg_clk`` pin and 178.0 ps
+after the ``clk`` pin, and at SS 74.6 ps and 281.0 ps. Beyond that the block
+keeps 5.2 ps of hold margin on the register port at FF (``reg_wdata[13]``),
+27.2 ps on the south inputs and 28.3 ps on the north inputs, after 8 ps of hold
+uncertainty and 5% OCV. The margin on the register port follows from these
+constraints: its inputs need about 16 ps inside the block, which the port
+buffers and a few hold buffers give. The Liberty views carry the inputs' hold
+arcs with these arrivals, so time the chip against the views rather than
+against the budgets in the table.
+
 Power
 -----
 

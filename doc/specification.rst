@@ -277,20 +277,40 @@ Below its tap every register has one gate stage. Each unit's clock gate is
 copied for each group of up to 160 of its registers within a tap's reach, and
 the copies share the unit's enable and test enable. The registers without a
 gate get a buffer at the same place in the tree. The gate stages are LVT ICGx3
-gates and BUFx12f buffers. The tree builder builds a local tree of one to three
-levels below each stage, within 40 ps of skew. Each SRAM clock pin hangs on a
-branch of two buffers from its stage. The first buffer is sized so that the
-macro's clock comes 3 ps ahead of the last register of its stage. Stages that
-the clock reaches early are padded after the gate with buffers or delay cells
-until the last register of every stage lies within 6 ps of the latest. The
-padding runs on the placement estimates after the tree and again on the global
-routes. Every clock cell is LVT.
+gates and BUFx12f buffers.
+
+Every stage drives the same two levels below it. BUFx16f branch buffers stand
+beside the stage, one for every eight leaves, so that the gate drives a short
+net and the branch buffers drive the long wires. Each leaf buffer drives up to
+24 registers, cut into equal groups by halving the stage's registers across
+their wider side, and stands at the middle of its group. The leaf buffers are
+sized from BUFx4 to BUFx12f on the placement estimates, so that the leaves of a
+stage end together. Each SRAM clock pin hangs on a branch of two buffers from
+its stage. The first buffer is sized so that the macro's clock comes 3 ps ahead
+of the last register of its stage. Stages that the clock reaches early are
+padded after the gate with delay cells or buffers until the last register of
+every stage lies within 6 ps of the latest. The padding runs on the placement
+estimates after the tree and again on the global routes. Every clock cell is
+LVT.
+
+The design keeps equal depth: every flop and every SRAM clock pin of ``clk``
+has the same seven clock cells between the port and itself (root, two trunk
+levels, tap, gate stage, branch and leaf, or the SRAM branch's two buffers),
+and only the pads differ, one to three on every path. The clock report counts
+them on every layout. Under 5% OCV the uncommon part of any launch and capture
+pair then holds the same kinds of cells at every level, so the derate's
+pessimism follows the delay of the uncommon part rather than a difference in
+structure. ``reg_clk`` has its own two-level tree from the tree builder.
 
 The insertion budget at SS was 130 ps for the trunk and 170 ps for the local
-trees, against 350 ps. In the layout of the third whole sign-off run (commit
-231de93) the clock reaches the tap outputs in 171 to 193 ps and the registers in
-294 to 326 ps, at SS on sign-off's parasitics: the trunk takes 40 to 60 ps more
-than its budget and the local trees 35 to 50 ps less.
+trees, against 350 ps. In the layout of the fourth whole sign-off run, at SS on
+sign-off's parasitics, the tap buffers put out the clock at 175.7 to 196.4 ps
+and the registers see it at 280.5 to 315.4 ps: the trunk takes 46 to 66 ps more
+than its budget, and the local trees take 84 to 140 ps of their 170. Most of the trunk's time
+is in its four buffer levels, each 25 ps or more at SS even with a sharp edge,
+and a quarter in the wires. A trunk without the quarter-point level, fed by two
+root buffers, and with the tap buffers in the band, came 14 to 19 ps earlier at
+every corner but gave 1.5 to 1.7 ps more skew, so the binary trunk stays.
 
 Signals route on M1 to M7. Power uses M1 and M2 rails and M8 and M9 straps, fed
 from bump sites every 50 um in two rows along the strip. M9 straps repeat every
