@@ -120,18 +120,18 @@ or ``reg_clk`` pin, so it includes the block's own clock insertion delay. The
 model gives that delay as the clock tree path of each clock pin, so your tree
 can be balanced against it. A timer that keeps the top's clocks ideal takes it
 off again. ``make views-check`` prints these figures of each model; those below
-come from the layout of the third whole sign-off run (commit 231de93), at the
+come from the layout of the fourth whole sign-off run (commit 7d03c97), at the
 first entry of each table (the smallest slew and load):
 
 ======================================= ============ ============ ============
 Figure                                  SS           TT           FF
 ======================================= ============ ============ ============
-``lum_ready`` clock-to-output           441.4 ps     319.9 ps     252.3 ps
-Clock-to-output of ``phase_g_data[12]`` 485.4 ps     350.2 ps     274.4 ps
-Largest setup at the north inputs       -46.8 ps     -60.6 ps     -64.9 ps
-Largest hold at the north inputs        187.2 ps     147.5 ps     128.9 ps
-Setup slack inside the block            28.8 ps      165.8 ps     241.2 ps
-Hold slack inside the block             12.5 ps      5.4 ps       1.3 ps
+``lum_ready`` clock-to-output           444.9 ps     322.0 ps     253.7 ps
+Clock-to-output of ``phase_g_data[12]`` 470.6 ps     338.6 ps     264.9 ps
+Largest setup at the north inputs       -18.8 ps     -42.6 ps     -52.7 ps
+Largest hold at the north inputs        168.0 ps     138.0 ps     122.7 ps
+Setup slack inside the block            37.7 ps      165.0 ps     229.9 ps
+Hold slack inside the block             22.6 ps      10.3 ps      4.4 ps
 ======================================= ============ ============ ============
 
 ``phase_g_data[12]`` is the latest output. The setup and hold figures are

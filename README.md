@@ -17,47 +17,51 @@ banks and drive tables back to back, with the logic in the channels between.
 
 ## Status
 
-The block reached **SIGNOFF PASS** in both modes at SS, TT and FF in the third
-whole sign-off run (record "Third whole sign-off run" in `runs/`: layout and
-sign-off configuration of commit 869cd8a, whose layout is that of commit
-231de93), with the clock trunk that the plan lays out: a binary trunk from the
-clock pin to eight taps, one gate stage per unit and tap, local trees below the
-stages, SRAM branches sized to their stage, and padded early stages. The
+The block reached **SIGNOFF PASS** in both modes at SS, TT and FF in the fourth
+whole sign-off run (record "Fourth whole sign-off run" in `runs/`: a fresh
+clone of commit 7d03c97, `make signoff SIGNOFF_FLAGS=--record`), on the outline
+fixed at RTL freeze and under the limits that hold the cells to the planned
+50,000 and the die to that outline. The release bars passed on the same layout.
+The clock runs from a binary trunk to eight taps, one gate stage per unit and
+tap, and the same two buffer levels below every stage, so every flop and SRAM
+clock pin has seven clock cells from the port and one to three pads. The
 project's own checks of skew, insertion delay, hold-buffer and SLVT shares, the
-floorplan, the scan shift and the four-state reset passed on the same layout,
-and the hand-off views were built from it and checked (`make views
-views-check`). RTL is frozen (see below). Figures on SRAM paths rest on the
-typical-only fakeram views and are estimates. The earlier runs are recorded in
-`runs/` (table in its README).
+floorplan, the scan shift, the four-state reset and the port hold report ran on
+the same layout and passed, and the hand-off views were built from it and
+checked. RTL is frozen (see below). Figures on SRAM paths rest on the
+typical-only fakeram views and are estimates. Every figure below comes from the
+layout of commit 7d03c97 (final DEF sha256 661f66d0) unless its run says
+otherwise. The earlier runs are recorded in `runs/` (table in its README).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, both modes, extracted | slack 0 or more | +38.1 ps | third whole sign-off run |
-| Hold at FF, both modes, extracted | slack 0 or more | +2.0 ps | same |
-| Placed setup at SS, ideal clocks | WNS no worse than -47 ps | +34.7 ps, TNS 0 | placement run |
-| Sustained phase pixels, three colors | 6.0 Gpix/s or more (3.0 needed) | 6.376 Gpix/s | bench, workload |
-| Line-request latency | 16 cycles or less | 14 (line 0), 13 other lines | bench, workload |
-| Clock skew, flops and SRAM clock pins | 80 ps or less | 32.1 ps SS, 28.3 TT, 28.6 FF | own clock report, third whole sign-off run |
-| Insertion delay | 350 ps or less | 325.8 ps at SS | same |
-| Hold buffers | under 10% of cell area | 3.48% | same |
-| SLVT share | 25% of cells or less | 0.50% | same |
-| Static IR drop | 3% per rail | 1.64% VDD, 2.32% VSS | third whole sign-off run |
-| DRC beyond stock blocks | none | 0 | same |
-| Cells | about 50,000 planned | 37,340 after synthesis, GENERATORS = 2 | trial synthesis run |
-| Starting utilization | 52% | 51.95% at the floorplan, 54.02% routed | placement run, third whole sign-off run |
-| Outline | 4:1 strip | die 433.7 x 111.8 um, core 429.4 x 107.5 um | placement run |
-| Scan | full scan, 8 chains | 8,713 flops, 8 chains of 1,089 to 1,090, shift simulation passes | placement run, third whole sign-off run |
-| Line and branch coverage | 90% | 99.5%, 99.1% | third whole sign-off run |
+| Setup at SS, both modes, extracted | slack 0 or more | +36.5 ps | fourth whole sign-off run |
+| Hold at FF, both modes, extracted | slack 0 or more | +5.2 ps (`reg_wdata[13]`) | same |
+| Placed setup at SS, ideal clocks | WNS no worse than -47 ps | +34.2 ps, TNS 0 | same (placement stage) |
+| Sustained phase pixels, three colors | 6.0 Gpix/s or more (3.0 needed) | 6.376 Gpix/s | same (bench, workload) |
+| Line-request latency | 16 cycles or less | 14 (line 0), 13 other lines | same (bench, workload) |
+| Clock skew, flops and SRAM clock pins | 80 ps or less (plan 60) | 34.9 ps SS, 29.1 TT, 25.7 FF | own clock report, fourth whole sign-off run |
+| Insertion delay | 350 ps or less | 315.4 ps SS, 241.6 TT, 200.6 FF | same |
+| Clock depth | same depth below every tap | 7 clock cells for all 8,625 sinks, 1 to 3 pads | same |
+| Hold buffers | under 10% of cell area | 3.46% | same |
+| SLVT share | 25% of cells or less | 0.44% | same |
+| Static IR drop | 3% per rail | 1.63% VDD, 2.32% VSS | fourth whole sign-off run |
+| DRC beyond stock blocks | none | 0 in the main draw and in seeds 11 and 12 | same, and its DRC draws |
+| Cells | 50,000 planned, size check 75,000 | 37,340 after synthesis, GENERATORS = 2 | same |
+| Outline | die fixed at 433.728 x 111.780 um | 433.728 x 111.780 um, goal met | same |
+| Starting utilization | 52% | 51.95% at the floorplan, 53.95% routed | same |
+| Scan | full scan, 8 chains | 8,713 flops, 8 chains of 1,089 to 1,090, shift simulation passes | same |
+| Line and branch coverage | 90% | 99.5%, 99.1% | same |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | same |
 
-Open items: below each tap the local trees have one to three levels, and pads
-even out their delay rather than their depth; the trunk keeps the single width
-at double spacing, because M6 and M7 allow no width between 32 and 160 nm; the
-trunk takes 40 to 60 ps more than its 130 ps budget and the local trees 35 to
-50 ps less; the sign-off DRC deck samples 106 of the die's 528 windows; hold at FF leaves 2.0 ps of margin; the SRAM figures rest on the
-typical-only fakeram views and are estimates. `signoff/pending` is empty:
-the limits now hold the cell count to the planned 50,000 and the die to the
-fixed outline.
+Open items: the trunk takes 46 to 66 ps more than its 130 ps budget at SS (a
+faster trunk raised skew and was not kept); the trunk keeps the single width at
+double spacing, because M6 and M7 allow no width between 32 and 160 nm; hold at
+FF leaves 5.2 ps on the register port, which the zero minimum input delay at
+the mean clock arrival sets; the sign-off DRC deck samples 106 of the die's
+528 windows in each draw; sign-off's comparison of the RTL with the netlist
+rests 689 of 28,570 compare points on random cycles; the SRAM figures rest on
+the typical-only fakeram views and are estimates. `signoff/pending` is empty.
 
 ### RTL freeze
 
@@ -74,21 +78,22 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, synthesis,
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis,
 the layout flow through placement, the floorplan check (and its check on broken
 inputs), the scan shift simulation on the placed netlist, the four-state reset
 simulation, the equivalence check of the synthesized and the placed netlists
 against the RTL, early sign-off of the placed design, then the clock trunk,
 routing and GDS, the clock report on the layout's own parasitics, the scan shift
 simulation on the final netlist, and the hand-off views with their check. It
-took 19 minutes on a fresh clone of commit 2868000.
+took 17 minutes (16 min 38 s) on a fresh clone of commit 7d03c97.
 
 `make signoff` rebuilds the block from the sources to the GDS, runs the whole
-sign-off and the project's own checks, and builds and checks the hand-off views
-(about an hour). Other targets: `make synth`, `make synth-g3` (the trial count
+sign-off and the project's own checks (the port hold report among them), and
+builds and checks the hand-off views (about an hour; add
+`SIGNOFF_FLAGS=--record` for a run of record). Other targets: `make synth`, `make synth-g3` (the trial count
 with three generators), `make floorplan`, `make place`, `make picture`,
 `make picture-routed`, `make picture-clock`, `make views`, `make views-check`,
-`make eq`, `make early`, `make bench`.
+`make eq`, `make early`, `make bench`, `make port-hold`.
 
 The project needs the installed sign-off command `signoff`, OpenROAD, Verilator,
 KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts
