@@ -60,9 +60,10 @@ keeps 5.2 ps of hold margin on the register port at FF (``reg_wdata[13]``),
 27.2 ps on the south inputs and 28.3 ps on the north inputs, after 8 ps of hold
 uncertainty and 5% OCV. The margin on the register port follows from these
 constraints: its inputs need about 16 ps inside the block, which the port
-buffers and a few hold buffers give. The Liberty views carry the inputs' hold
-arcs with these arrivals, so time the chip against the views rather than
-against the budgets in the table.
+buffers and a few hold buffers give. The Liberty views measure every input's
+setup and hold from its clock pin, with the block's insertion delay included,
+so time the chip against the views rather than against the budgets in the
+table.
 
 Power
 -----

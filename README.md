@@ -39,7 +39,7 @@ otherwise. The earlier runs are recorded in `runs/` (table in its README).
 | Hold at FF, both modes, extracted | slack 0 or more | +5.2 ps (`reg_wdata[13]`) | same |
 | Placed setup at SS, ideal clocks | WNS no worse than -47 ps | +34.2 ps, TNS 0 | same (placement stage) |
 | Sustained phase pixels, three colors | 6.0 Gpix/s or more (3.0 needed) | 6.376 Gpix/s | same (bench, workload) |
-| Line-request latency | 16 cycles or less | 14 (line 0), 13 other lines | same (bench, workload) |
+| Line-request latency | 16 cycles or less | 14 cycles at most | same (bench, workload) |
 | Clock skew, flops and SRAM clock pins | 80 ps or less (plan 60) | 34.9 ps SS, 29.1 TT, 25.7 FF | own clock report, fourth whole sign-off run |
 | Insertion delay | 350 ps or less | 315.4 ps SS, 241.6 TT, 200.6 FF | same |
 | Clock depth | same depth below every tap | 7 clock cells for all 8,625 sinks, 1 to 3 pads | same |
@@ -85,7 +85,7 @@ simulation, the equivalence check of the synthesized and the placed netlists
 against the RTL, early sign-off of the placed design, then the clock trunk,
 routing and GDS, the clock report on the layout's own parasitics, the scan shift
 simulation on the final netlist, and the hand-off views with their check. It
-took 17 minutes (16 min 38 s) on a fresh clone of commit 7d03c97.
+took 14 min 30 s on a fresh clone of commit 99be7a4 (16 min 38 s at 7d03c97).
 
 `make signoff` rebuilds the block from the sources to the GDS, runs the whole
 sign-off and the project's own checks (the port hold report among them), and
