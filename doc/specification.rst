@@ -331,3 +331,16 @@ cycle and south ones 470 ps, so every port has a register within about 30 um
 of its pin and no logic in front of it. Configuration crosses the strip through
 one register stage per slice, and the pixel broadcast through one register
 stage every 110 um or so.
+
+Hold is closed at FF with 8 ps of hold uncertainty and 5% OCV. The route stage
+repairs hold to a margin of 4 ps on the global routes. Extracted, those routes
+left 36 endpoints between 5 and 12 ps at FF, among them the register port's
+inputs, whose margin the zero minimum input delay at the mean clock arrival
+sets. Timing the block flat in the chip can read a few ps less hold inside it
+than timing it alone, so the ECO stage then times the routed design on its
+extracted wires and puts one HB1 delay cell in front of every endpoint that
+meets hold by less than 12 ps, where setup keeps at least 60 ps. It routes only
+the changed nets. Each cell adds 12 to 39 ps at FF (median 14 ps) and 27 to
+85 ps at SS (median 30 ps). Every endpoint that gets one has at least 60 ps of
+setup before it, and sign-off times setup again afterwards. The margin leaves
+the block about 12 ps of hold at FF on sign-off's parasitics.

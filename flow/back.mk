@@ -52,6 +52,12 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_
 export MIN_CLOCK_LAYER = M6
 export ROUTE_ADJUSTMENT = 0.25
 
+# Hold margin on the routed design, for timing in the chip
+export ECO_HOLD_MARGIN = 12
+export ECO_HOLD_ROUNDS = 3
+export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
+export ECO_SETUP_RESERVE = 60
+
 # Finishing
 export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export PHYSICAL_CELLS = $(TAP_CELL_NAME) $(FILL_CELLS)
@@ -61,10 +67,11 @@ export CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2
 
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: cts route finish gds bumps
+.PHONY: cts route eco finish gds bumps
 
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/routed.odb
+eco: $(LAYOUT_DIR)/eco.odb
 finish: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 
@@ -74,9 +81,12 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/placed.odb $(SDC_FILE) flow/cts.tcl flow/cl
 $(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/cts.odb $(SDC_FILE) flow/route.tcl flow/clock_trunk.tcl flow/corners.tcl flow/back.mk $(FLOW_COMMON)
 	$(call run_stage,route)
 
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/routed.odb $(SDC_FILE) flow/eco.tcl flow/corners.tcl flow/back.mk $(FLOW_COMMON)
+	$(call run_stage,eco)
+
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
 
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/routed.odb $(SDC_FILE) flow/finish.tcl flow/corners.tcl flow/back.mk $(FLOW_COMMON)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/eco.odb $(SDC_FILE) flow/finish.tcl flow/corners.tcl flow/back.mk $(FLOW_COMMON)
 	$(call run_stage,finish)
 
 # Merge the cell layouts into the routed design

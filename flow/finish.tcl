@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 source flow/corners.tcl
-read_db $layout_dir/routed.odb
+read_db $layout_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints
 read_shift_mode

@@ -1,0 +1,152 @@
+# Hold margin on the routed design
+
+source flow/setup.tcl
+source flow/corners.tcl
+read_db $layout_dir/routed.odb
+set ::clock_tree_built 1
+read_constraints
+read_shift_mode
+
+# Time the routed wires as extracted
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $layout_dir/eco_routed.spef
+read_spef $layout_dir/eco_routed.spef
+report_corners eco_routed
+
+# Note the cells that stand in the routed design
+set block [ord::get_db_block]
+set routed_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] 1
+}
+
+# List the hold endpoints below the margin, with their worst slack in ps
+proc narrow_hold_endpoints {margin} {
+  set endpoints [dict create]
+  foreach scene $::corners {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_full_name [$path pin]]
+      set slack [expr {[$path slack] * 1e12}]
+      if {![dict exists $endpoints $pin] || $slack < [dict get $endpoints $pin]} {
+        dict set endpoints $pin $slack
+      }
+    }
+  }
+  return $endpoints
+}
+
+# The worst setup slack at a pin over every scene, in ps
+proc setup_slack {pin} {
+  set worst 1e6
+  foreach scene $::corners {
+    foreach path [find_timing_paths -path_delay max -scenes $scene -to [get_pins $pin]] {
+      set worst [expr {min($worst, [$path slack] * 1e12)}]
+    }
+  }
+  return $worst
+}
+
+# Put a delay cell in front of each endpoint that meets hold by less than the
+# margin. Timing the block flat in the chip reads a few ps less hold than
+# timing it alone, and the route stage repaired hold on estimated wires, so the
+# extracted routes are given room. Endpoints get a cell each rather than a
+# repair of the whole design, which would also pad ends that need nothing.
+# The cells take the hold buffers' name, so that the hold-buffer share counts
+# them.
+global_route -start_incremental
+unset_dont_use $::env(ECO_HOLD_CELL)
+set margin $::env(ECO_HOLD_MARGIN)
+set inserted 0
+set skipped [dict create]
+for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
+  set endpoints [narrow_hold_endpoints $margin]
+  foreach pin [dict keys $skipped] {
+    dict unset endpoints $pin
+  }
+  puts "eco: round $round, [dict size $endpoints] endpoints below $margin ps of hold"
+  if {[dict size $endpoints] == 0} {
+    break
+  }
+  foreach pin [lsort [dict keys $endpoints]] {
+    if {[llength [get_pins -quiet $pin]] == 0} {
+      puts [format "eco: port %s left as it is, hold %.1f ps" $pin [dict get $endpoints $pin]]
+      dict set skipped $pin 1
+      continue
+    }
+    set setup [setup_slack $pin]
+    if {$setup < $::env(ECO_SETUP_RESERVE)} {
+      puts [format "eco: %s left as it is, hold %.1f ps, setup %.1f ps" $pin [dict get $endpoints $pin] $setup]
+      dict set skipped $pin 1
+      continue
+    }
+    set location [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY]
+    incr inserted
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [get_pins $pin] \
+      -location [list [um [lindex $location 1]] [um [lindex $location 2]]] \
+      -buffer_name hold_eco_$inserted -net_name hold_eco_net_$inserted
+  }
+}
+set_dont_use $::env(ECO_HOLD_CELL)
+set endpoints [narrow_hold_endpoints $margin]
+puts "eco: $inserted delay cells, [dict size $endpoints] endpoints still below $margin ps"
+report_corners eco
+
+# Collect the new cells and the nets that they touch
+set new_cells {}
+set touched_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $routed_cells [$inst getName]]} {
+    continue
+  }
+  lappend new_cells $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+}
+puts "eco: [llength $new_cells] new cells on [dict size $touched_nets] nets"
+
+# Legalize the new cells only
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $routed_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Clear the old wires of the split nets, and route them again
+dict for {name net} $touched_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -guide_file $layout_dir/eco.guide -congestion_report_file $layout_dir/eco_congestion.rpt
+global_connect
+detailed_route -output_drc $layout_dir/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# Stop on any marker or antenna violation
+set markers 0
+if {[file exists $layout_dir/eco_drc.rpt]} {
+  set report [open $layout_dir/eco_drc.rpt]
+  set markers [regexp -all {violation type} [read $report]]
+  close $report
+}
+puts "eco: $markers markers after detailed routing"
+set antennas [check_antennas -report_file $layout_dir/antenna_eco.rpt]
+puts "eco: $antennas antenna violations on the detailed routes"
+
+write_stage eco
+if {$markers > 0 || $antennas > 0} {
+  error "eco: $markers markers and $antennas antenna violations remain"
+}
