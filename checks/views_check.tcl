@@ -353,6 +353,22 @@ proc arc_time {view pin type related tables} {
   return [tcl::mathfunc::max {*}$times]
 }
 
+# The first values of a pin's arcs of one type from one clock, in ps
+proc arc_times {view pin type related tables} {
+  set scale [expr {[dict exists $view time_unit] && [dict get $view time_unit] eq "1ns" ? 1000.0 : 1.0}]
+  set times {}
+  foreach arc [dict get $view pins $pin arcs] {
+    if {[dict get $arc type] eq $type && [dict get $arc related] eq $related} {
+      foreach table $tables {
+        if {[dict exists $arc values $table]} {
+          lappend times [expr {$scale * [dict get $arc values $table]}]
+        }
+      }
+    }
+  }
+  return $times
+}
+
 # Timing views
 set clock_to_output [dict create]
 foreach corner $corners {
@@ -381,6 +397,29 @@ foreach corner $corners {
   }
   result "$item clocks" [expr {[llength $wrong] == 0}] \
     [expr {[llength $wrong] ? "no clock attribute on [join $wrong {, }]" : "[join $clock_pins { and }] are clocks"}]
+
+  # Check the clock insertion delay that the model hands to the chip's tree.
+  # These arcs name no related pin, and the rising edge is the one that
+  # clocks the registers.
+  set found {}
+  set missing {}
+  foreach pin $clock_pins {
+    set early [expr {[dict exists $view pins $pin] ? [arc_times $view $pin min_clock_tree_path "" cell_rise] : {}}]
+    set late [expr {[dict exists $view pins $pin] ? [arc_times $view $pin max_clock_tree_path "" cell_rise] : {}}]
+    if {[llength $early] == 0 || [llength $late] == 0} {
+      lappend missing $pin
+      continue
+    }
+    set early [tcl::mathfunc::min {*}$early]
+    set late [tcl::mathfunc::max {*}$late]
+    if {$early <= 0 || $early > $late} {
+      lappend missing $pin
+      continue
+    }
+    lappend found [format "%s %.1f to %.1f ps" $pin $early $late]
+  }
+  result "$item clock insertion" [expr {[llength $missing] == 0}] \
+    [expr {[llength $missing] ? "no clock tree path, or an empty range, at [join $missing {, }]" : [join $found {, }]}]
 
   # Check setup and hold at the north inputs
   set inputs [matching [dict keys $ports] $north_inputs]

@@ -96,6 +96,8 @@ views-check-bad:
 	  rm $(DESIGN_NAME)_FF.lib && cp $(abspath $(VIEW_NAME)_SS.lib) $(DESIGN_NAME)_FF.lib)
 	$(call views_bad,cut,cutting the typical view off before its cell,\
 	  rm $(DESIGN_NAME)_TT.lib && sed '/^  cell /$(COMMA)$$d' $(abspath $(VIEW_NAME)_TT.lib) > $(DESIGN_NAME)_TT.lib)
+	$(call views_bad,insertion,taking the clock tree paths out of the slow view,\
+	  rm $(DESIGN_NAME)_SS.lib && sed '/clock_tree_path/d' $(abspath $(VIEW_NAME)_SS.lib) > $(DESIGN_NAME)_SS.lib)
 	$(call views_bad,missing,leaving out the pin order,\
 	  rm $(DESIGN_NAME)_pins.csv)
 	@echo "check: every broken view failed, as it must"
