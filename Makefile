@@ -82,7 +82,9 @@ ci:
 	$(MAKE) views-check
 	@echo "== ci passed"
 
-# Whole sign-off from the sources to the GDS, then the project's own checks
+# Whole sign-off from the sources to the GDS, the project's own checks, the
+# hand-off views and the release bars. The release bars compare the figures
+# with runs/signoff.csv, which a run of record has just rewritten.
 signoff:
 	$(MAKE) gds
 	@echo "== whole sign-off run"
@@ -95,4 +97,7 @@ signoff:
 	$(MAKE) xprop-sim
 	$(MAKE) views
 	$(MAKE) views-check
-	@echo "== sign-off, own checks and hand-off views passed"
+	$(MAKE) views-check-bad
+	@echo "== release bars"
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)/release
+	@echo "== sign-off, release bars, own checks and hand-off views passed"
