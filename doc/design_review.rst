@@ -71,12 +71,12 @@ step that covers the row; the testbench's own guide lists what each run checks.
      - One gate per unit under a hand-built trunk gave 84 ps of skew, and 114 ps across the strip with an SRAM lead.
      - high
      - Each unit's gate copied per tap and group of up to 160 registers, one gate stage below every tap, the same two buffer levels below every stage (branch beside the stage, leaves of up to 24 registers sized to end together), early stages padded after the gate on the placement estimates and again on the global routes, SRAM branches sized to come 3 ps ahead of their stage's last register.
-     - clock report per macro group at every corner, with the clock cells counted to every sink (fourth whole sign-off run: 34.9 ps at SS, seven cells for every sink)
+     - clock report per macro group at every corner, with the clock cells counted to every sink (release 1.0 run: 34.9 ps at SS, seven cells for every sink)
    * - DR-12
      - RVT clock cells at SS give about 372 ps of insertion against 350.
      - high
      - LVT clock buffers and gates, 130 ps trunk and 170 ps local budgets. The built trunk takes 46 to 66 ps more and the local trees 30 to 86 ps less.
-     - clock report, insertion at SS (fourth whole sign-off run: 315.4 ps)
+     - clock report, insertion at SS (release 1.0 run: 315.4 ps)
    * - DR-13
      - About 1 W/mm2 fed from one point per bump at 50 um drops 1.7 to 2.3% in M8 and M9 alone.
      - medium

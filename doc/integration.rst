@@ -3,95 +3,197 @@ Integration notes
 
 chiniot-lse is delivered as a flat hard block for the projector processor's
 top level. It sits in a 4:1 strip between the HDR image pipeline on its north
-edge and the modulator drive block on its south edge. This page gives what you
-need to place it, connect it, time it and power it. The port behaviour is in
-the interface document.
+edge and the modulator drive block on its south edge, and it runs from one
+supply. This guide gives what you need to place the block, connect it, time it,
+power it and test it. The behaviour at the ports is in the interface document.
+
+Every figure on this page comes from the release run of release 1.0 (the run
+record "Release 1.0 run"), on the layout that ``make signoff`` builds from the
+release commit, unless the text names another source.
 
 Outline and pins
 ----------------
 
-The outline is fixed: a die of 433.728 x 111.780 um and a core of
-429.408 x 107.460 um, sized at RTL freeze to hold the measured cells and macros
-at 52% utilization. The layout's settings give these sizes directly, so the
-outline does not follow later changes of the netlist.
+The outline is fixed. The die is 433.728 x 111.780 um and the core
+429.408 x 107.460 um, inside a margin of 2.16 um on every side. The core holds
+21 SRAM macros, upright between y = 11 and 99 um, and 7,043 um2 of standard
+cells, which fill 54% of it.
 
-============ ============================================ =====================
-Edge         Pins                                         Layer
-============ ============================================ =====================
-North        ``lum_*`` centered on the edge, ``clk`` at    M5
-             the midpoint, ``rst_n`` beside it
-South        each color's ``line_*`` under its channel B, M5
-             its ``phase_*`` under its channel C; red
-             west, green middle, blue east
-West         ``reg_*`` and ``scan_*``, south of the red    M4
-             row store
-============ ============================================ =====================
+Every signal pin lies on the die edge, 0.024 um wide and 0.6 um deep, on a
+0.48 um pitch along its layer's tracks. Within a group a bus runs from its
+highest bit, in the direction given below.
 
-Pins are 0.48 um apart on their layer's tracks. Within a group a bus runs from
-its highest bit, after the single-bit pins. Signals route on M1 to M7, and the
-SRAMs' own grid adds power straps on M5 and M6 over each macro. M8 and M9 carry
-only power, with M9 straps every 3 um, so leave the block's area free of
-top-level wiring.
+====== ======================== ===== ===== ====== ==================== ======================================
+Edge   Group                    Pins  Layer Dir    Span along the edge  Order
+====== ======================== ===== ===== ====== ==================== ======================================
+North  ``lum_data``, ``clk``,   41    M5    in,    x = 207.28 to        west to east; ``clk`` at 216.88 and
+       ``rst_n``, ``lum_sof``,              out    226.96 um            ``rst_n`` at 217.36 inside the
+       ``lum_valid``,                                                   ``lum_data`` run, then ``lum_ready``,
+       ``lum_ready``                                                    ``lum_sof``, ``lum_valid``
+South  red ``line_r_*``         13    M5    in,    x = 74.80 to 80.56   ``line_r_index``, ``_ready``,
+                                            out                         ``_valid``, west to east
+South  red ``phase_r_*``        22    M5    in,    x = 130.04 to 140.12 ``phase_r_data``, ``_ready``,
+                                            out                         ``_valid``
+South  green ``line_g_*``,      35    M5    in,    x = 217.93 to 283.26 as red
+       ``phase_g_*``                        out
+South  blue ``line_b_*``,       35    M5    in,    x = 361.07 to 426.40 as red
+       ``phase_b_*``                        out
+West   ``reg_*``                79    M4    in,    y = 10.28 to 47.72   south to north: ``reg_ack``,
+                                            out                         ``reg_addr``, ``reg_clk``,
+                                                                        ``reg_rdata``, ``reg_req``,
+                                                                        ``reg_rst_n``, ``reg_wdata``,
+                                                                        ``reg_write``
+West   ``scan_*``               18    M4    in,    y = 48.20 to 56.36   ``scan_en``, ``scan_in``,
+                                            out                         ``scan_mode``, ``scan_out``
+====== ======================== ===== ===== ====== ==================== ======================================
+
+The east edge has no pins. The pin order file of the hand-off views gives
+every pin's position exactly.
+
+The block routes its signals on M2 to M7 and its clock trunk on M6 and M7. M1
+and M2 carry the row rails, M5 and M6 the SRAMs' own straps, and M8 and M9 the
+block's power straps. The abstract therefore blocks every layer from M1 to M9
+over the whole outline. Route no top-level wire across the block on any layer,
+and reach it only at its edge pins and at the M9 straps of VDD and VSS. Keep the
+top's own cells and straps outside the die boundary. The block brings its own
+tap cells and fill.
 
 Timing
 ------
 
-============================= =========================================================
-Interface                     Budget inside the block
-============================= =========================================================
-North inputs and outputs      376 ps of the 941 ps cycle is outside the block
-South inputs and outputs      470 ps of the cycle is outside the block
-Register port                 5 ns of the 10 ns ``reg_clk`` cycle is outside the block
-Scan, in shift mode           5 ns of the 10 ns shift cycle is outside the block
-============================= =========================================================
+The core clock ``clk`` runs at 1.0625 GHz (941 ps) and the register clock
+``reg_clk`` at 100 MHz. They are asynchronous to each other in functional mode.
+Each port's budget counts from the mean arrival of its clock at the block's
+registers, so the block's insertion delay is inside the budget and not yours.
 
-Budgets count from the mean clock arrival at the block's registers. Each port
-has a register close to its pin and no logic in front of it, except
-``phase_*_ready``, which pops the output FIFO in the same cycle. ``rst_n`` and
-``reg_rst_n`` are asynchronous and are synchronized inside. ``reg_clk`` is
-asynchronous to ``clk`` in functional mode. In shift mode drive both clocks from
-one 10 ns source in phase.
+============================= ============== ================================= ============================
+Interface                     Mode           Share of the cycle outside        Clock
+============================= ============== ================================= ============================
+North inputs and outputs      functional     376 ps of 941 ps                  ``clk``
+South inputs and outputs      functional     470 ps of 941 ps                  ``clk``
+Register port                 functional     5 ns of 10 ns                     ``reg_clk``
+Scan ports, stream ports      shift          5 ns of 10 ns                     ``clk``, ``reg_clk`` for
+                                                                               ``reg_*`` and ``scan_out[7]``
+============================= ============== ================================= ============================
 
-Every input has a minimum input delay of 0 ps against the same mean clock
-arrival, so the chip must hold each input until the block's registers see
-their clock. At FF the mean is 42.9 ps after the ``reg_clk`` pin and 178.0 ps
-after the ``clk`` pin, and at SS 74.6 ps and 281.0 ps. Beyond that the block
-keeps 5.2 ps of hold margin on the register port at FF (``reg_wdata[13]``),
-27.2 ps on the south inputs and 28.3 ps on the north inputs, after 8 ps of hold
-uncertainty and 5% OCV. The margin on the register port follows from these
-constraints: its inputs need about 16 ps inside the block, which the port
-buffers and a few hold buffers give. The Liberty views measure every input's
-setup and hold from its clock pin, with the block's insertion delay included,
-so time the chip against the views rather than against the budgets in the
-table.
+Every output comes straight from a register and every input goes straight into
+one, except ``phase_*_ready``, which pops the output FIFO in the same cycle and
+passes a few gates first. The inputs' minimum delay is 0 ps against the same
+mean arrival, so hold each input until the block's registers see their clock.
+The mean arrivals that the constraints use are these:
+
+======================= ============ ============ ============
+Mean clock arrival      SS           TT           FF
+======================= ============ ============ ============
+``clk`` registers       281.0 ps     214.7 ps     178.0 ps
+``reg_clk`` registers   74.7 ps      54.0 ps      42.9 ps
+======================= ============ ============ ============
+
+Beyond that requirement the block keeps hold margin at FF, after 8 ps of hold
+uncertainty and 5% OCV: 11.6 ps on the register port (``reg_addr[6]``), 27.2 ps
+on the south inputs (``line_r_index[9]``) and 28.3 ps on the north inputs
+(``lum_data[7]``), on sign-off's parasitics. The ECO stage gives every endpoint
+inside the block at least 12 ps of hold at FF, so that a flat timing run of the
+chip, which can read a few ps less than the block alone, still closes.
+
+To balance your clock tree, use the block's insertion delay from the timing
+model of each corner. It is the model's clock tree path from the clock pin to
+the registers at the smallest input slew:
+
+=================== ===================== ===================== =====================
+Clock pin           SS                    TT                    FF
+=================== ===================== ===================== =====================
+``clk``             233.7 to 280.1 ps     178.2 to 215.3 ps     147.3 to 179.1 ps
+``reg_clk``         50.8 to 58.0 ps       38.9 to 44.5 ps       32.1 to 37.0 ps
+=================== ===================== ===================== =====================
+
+The model leaves out the driving cell of the clock port and the OCV derate,
+which your own tree and your timing setup supply. The project's clock report
+gives, on sign-off's parasitics with the derate, late arrivals of 280.5 to
+315.4 ps at SS, 212.5 to 241.6 ps at TT and 174.9 to 200.6 ps at FF for the
+flops and SRAM clock pins of ``clk``. Within each SRAM group (the macros and
+the flops around them) the arrivals spread by 34.5 ps at most.
+
+``rst_n`` and ``reg_rst_n`` are asynchronous. Each is asserted without a clock
+and released through its own two-stage synchronizer, so they need no timing
+from the top beyond the minimum lengths under `Reset and test`_. The register
+port crosses into the core as a four-phase handshake. ``reg_req`` enters a
+two-stage synchronizer in the ``clk`` domain, the acknowledge returns through
+another into ``reg_clk``, and the address and data are held by the handshake
+while they cross. No other signal crosses between the clocks.
 
 Power
 -----
 
-The block has one supply, VDD, and ground, VSS. Feed them from the chip's bumps
-onto the block's M9 straps. The block's static drop was planned for a VDD and a
-VSS bump site every 50 um in two rows along the strip, with each SRAM drawing
-1.5 mW at one access per cycle. The 3% limit applies to the block alone, so the
-chip's own share of drop must be budgeted on top of it.
+The block has one supply, VDD (0.63 V at SS, 0.70 V at TT, 0.77 V at FF), and
+ground, VSS. Its grid is:
+
+========= ============================================================================
+Layer     Use
+========= ============================================================================
+M1, M2    row rails, 0.018 um on M2 over the M1 rails of every row
+M5, M6    over each SRAM only: M5 straps of 0.216 um every 1.8 um across its M4
+          supply stripes, tied by M6 straps of 0.544 um every 4.8 um
+M8        straps of 1.6 um in two corridors without rows, at a quarter and three
+          quarters of the core height
+M9        vertical straps of 1.6 um, one of each net every 6 um, the block's
+          supply pins
+========= ============================================================================
+
+Stacks of up to 5 x 5 cuts join the SRAM straps to M9. Feed the block from the
+chip's bumps onto the M9 straps. The IR figures assume a VDD and a VSS bump site
+every 50 um in two rows along the strip, at a quarter and three quarters of the
+die height, with the nets alternating between the rows, each site a 16 um pad
+that feeds the straps of its net under it. Sign-off read the static drop with
+ideal supplies at those 138 points of each net: 1.63% on VDD and 2.32% on VSS,
+against the block's limit of 3%. That limit is the block's alone, so budget the
+chip's own drop from the bumps down to the M9 straps on top of it.
+
+On the testbench's workload test at TT (one frame of the workload case
+through all three colors, then 16 line requests per color back to back), the
+block draws 100.22 mW, of which 92.19 mW are the SRAMs. The activity
+comes from a simulation of that test on the final netlist without cell delays,
+so glitch power is left out. The SRAM power comes from the typical-only fakeram
+views and is an estimate.
 
 Reset and test
 --------------
 
 Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``reg_rst_n`` for at least
-4 ``reg_clk`` cycles, with both clocks running. In functional mode tie
-``scan_en`` and ``scan_mode`` low. The block has eight scan chains from
-``scan_in[i]`` to ``scan_out[i]``. The ASAP7 scan flip-flop has only an inverted
-output, so each chain inverts at every stage. The register-port registers end
-chain 7 behind a lockup latch.
+4 ``reg_clk`` cycles, with both clocks running. An access or a transfer may
+start in the first cycle after either reset ends.
+
+================ ===== ====================================================
+Test pin         Dir   Use
+================ ===== ====================================================
+``scan_mode``    in    test mode: holds both synchronized resets inactive
+``scan_en``      in    shift enable, and the clock gates' test enable
+``scan_in[i]``   in    input of chain ``i``
+``scan_out[i]``  out   output of chain ``i``
+================ ===== ====================================================
+
+In functional use tie ``scan_en`` and ``scan_mode`` low. Every flop but the two
+reset synchronizers is scanned, 8,713 in eight chains: chain 0 holds 1,090
+flops and chains 1 to 7 hold 1,089 each. The chains are stitched by location
+along the strip, and chain 7 ends with the ``reg_clk`` flops of the register
+port behind one lockup latch. The layout's scan report lists every chain's
+order from ``scan_in`` to ``scan_out``. The ASAP7 scan flip-flop has only an
+inverted output, so each chain inverts at every stage.
+
+To shift, set ``scan_mode`` high, drive ``clk`` and ``reg_clk`` from one 10 ns
+source in phase, and hold ``scan_en`` high for the shift cycles and low for
+capture.
 
 Hand-off views
 --------------
 
 The views are written from the routed database by ``make views``, into
 ``build/chiniot_lse/views``. Run ``make views-check`` afterwards. It compares
-the views with the layout's netlist and DEF and fails on a missing file or
-section. To write the views of another layout, give ``LAYOUT_DIR`` and
-``VIEWS_DIR`` on the command line.
+the views with the layout's netlist and DEF, prints the figures below and fails
+on a missing file or section. ``make views-check-bad`` shows it failing on a
+dropped pin, a swapped corner, a cut view, a view without its clock tree paths
+and a missing file. To write the views of another layout, give ``LAYOUT_DIR``
+and ``VIEWS_DIR`` on the command line.
 
 ========================= ========================================================
 File                      Content
@@ -105,7 +207,7 @@ File                      Content
 ``chiniot_lse_SS.lib``    timing model at SS, 0.63 V, 100 C
 ``chiniot_lse_TT.lib``    timing model at TT, 0.70 V, 25 C
 ``chiniot_lse_FF.lib``    timing model at FF, 0.77 V, 0 C
-``chiniot_lse.spef``      the routed parasitics, one set for every corner
+``chiniot_lse.spef``      the routed parasitics, one set for every corner and mode
 ``chiniot_lse_func.sdc``  constraints of the functional mode
 ``chiniot_lse_shift.sdc`` constraints of scan shift
 ``chiniot_lse_pins.csv``  the pin order
@@ -117,12 +219,10 @@ slow clock-to-output. The model times the functional mode with the routed
 parasitics and propagated clocks. Its constraints are a copy of the block's
 constraints without ``set_driving_cell``, because the model would otherwise
 count the driving cell into every arc. Every arc is measured from the ``clk``
-or ``reg_clk`` pin, so it includes the block's own clock insertion delay. The
-model gives that delay as the clock tree path of each clock pin, so your tree
-can be balanced against it. A timer that keeps the top's clocks ideal takes it
-off again. ``make views-check`` prints these figures of each model; those below
-come from the layout of the fourth whole sign-off run (commit 7d03c97), at the
-first entry of each table (the smallest slew and load):
+or ``reg_clk`` pin, so it includes the block's own clock insertion delay. A
+timer that keeps the top's clocks ideal takes it off again. These are the
+figures of each model at the first entry of each table (the smallest slew and
+load):
 
 ======================================= ============ ============ ============
 Figure                                  SS           TT           FF
@@ -132,14 +232,13 @@ Clock-to-output of ``phase_g_data[12]`` 470.6 ps     338.6 ps     264.9 ps
 Largest setup at the north inputs       -18.8 ps     -42.6 ps     -52.7 ps
 Largest hold at the north inputs        168.0 ps     138.0 ps     122.7 ps
 Setup slack inside the block            37.7 ps      165.0 ps     229.9 ps
-Hold slack inside the block             22.6 ps      10.3 ps      4.4 ps
+Hold slack inside the block             24.2 ps      17.3 ps      11.2 ps
 ======================================= ============ ============ ============
 
 ``phase_g_data[12]`` is the latest output. The setup and hold figures are
-measured at the ``clk`` pin, so the block's
-insertion delay makes the setup figures negative. The slacks are those of the
-run that writes each model, with the routed parasitics and without the driving
-cell.
+measured at the ``clk`` pin, so the block's insertion delay makes the setup
+figures negative. The slacks are those of the run that writes each model, with
+the routed parasitics and without the driving cell.
 
 The constraints of each mode are written from the routed design, with the
 clock tree built and the parasitics read, as sign-off evaluates them. They
@@ -153,19 +252,27 @@ place.
 
 The pin order lists every signal pin with its direction, edge, layer and the
 center of its shape in um from the die's lower left corner. The edges follow
-in the order north, south and west (the east edge has no pins). Pins run west
-to east along the long edges and south to north along the west edge.
+in the order north, south and west. Pins run west to east along the long edges
+and south to north along the west edge.
 
-The views have these limits:
+Caveats
+-------
 
 - The SRAMs have only a typical Liberty view, which every corner reads under
-  the 10% derate of the constraints. Figures on paths through an SRAM are
-  estimates at every corner.
+  the 10% derate of the constraints. Every figure on a path through an SRAM,
+  the SRAM power and the IR drop that follows from it are estimates at every
+  corner.
 - The platform ships no layout for its SRAMs, so the GDS holds each of them as
   an empty cell of the macro's name, which the chip's GDS merge must fill.
+  Sign-off's DRC takes the SRAMs as black boxes at their LEF pins.
 - The platform's extraction rules have one corner, so one SPEF serves all
   three corners.
 - The model has no exceptions that end at a port. The one-cycle bound on the
-  scan outputs is therefore not in it, and they show a plain clock-to-output
-  arc.
+  scan outputs in functional mode is therefore not in it, and they show a plain
+  clock-to-output arc.
 - Shift mode has constraints but no timing model.
+- Sign-off's DRC deck judged 106 of the die's 528 windows in the release run;
+  two further draws with other seeds judged other windows of the layout before
+  the ECO stage.
+- Flat timing of the block inside the chip was not run, because the chip is
+  not part of this project. The hold margins above leave room for it.

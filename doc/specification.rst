@@ -303,7 +303,7 @@ pessimism follows the delay of the uncommon part rather than a difference in
 structure. ``reg_clk`` has its own two-level tree from the tree builder.
 
 The insertion budget at SS was 130 ps for the trunk and 170 ps for the local
-trees, against 350 ps. In the layout of the fourth whole sign-off run, at SS on
+trees, against 350 ps. In the layout of release 1.0, at SS on
 sign-off's parasitics, the tap buffers put out the clock at 175.7 to 196.4 ps
 and the registers see it at 280.5 to 315.4 ps: the trunk takes 46 to 66 ps more
 than its budget, and the local trees take 84 to 140 ps of their 170. Most of the trunk's time
