@@ -333,26 +333,6 @@ proc read_liberty {path} {
   return $view
 }
 
-# The latest first value of a pin's arcs of one type from one clock, in ps
-proc arc_time {view pin type related tables} {
-  set scale [expr {[dict exists $view time_unit] && [dict get $view time_unit] eq "1ns" ? 1000.0 : 1.0}]
-  set times {}
-  foreach arc [dict get $view pins $pin arcs] {
-    if {[dict get $arc type] ne $type || [dict get $arc related] ne $related} {
-      continue
-    }
-    foreach table $tables {
-      if {[dict exists $arc values $table]} {
-        lappend times [expr {$scale * [dict get $arc values $table]}]
-      }
-    }
-  }
-  if {[llength $times] == 0} {
-    return ""
-  }
-  return [tcl::mathfunc::max {*}$times]
-}
-
 # The first values of a pin's arcs of one type from one clock, in ps
 proc arc_times {view pin type related tables} {
   set scale [expr {[dict exists $view time_unit] && [dict get $view time_unit] eq "1ns" ? 1000.0 : 1.0}]
@@ -367,6 +347,15 @@ proc arc_times {view pin type related tables} {
     }
   }
   return $times
+}
+
+# The latest first value of a pin's arcs of one type from one clock, in ps
+proc arc_time {view pin type related tables} {
+  set times [arc_times $view $pin $type $related $tables]
+  if {[llength $times] == 0} {
+    return ""
+  }
+  return [tcl::mathfunc::max {*}$times]
 }
 
 # Timing views

@@ -132,16 +132,9 @@ dict for {name net} $touched_nets {
 }
 global_route -end_incremental -guide_file $layout_dir/eco.guide -congestion_report_file $layout_dir/eco_congestion.rpt
 global_connect
-detailed_route -output_drc $layout_dir/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set markers [route_in_detail $layout_dir/eco_drc.rpt]
 
 # Stop on any marker or antenna violation
-set markers 0
-if {[file exists $layout_dir/eco_drc.rpt]} {
-  set report [open $layout_dir/eco_drc.rpt]
-  set markers [regexp -all {violation type} [read $report]]
-  close $report
-}
 puts "eco: $markers markers after detailed routing"
 set antennas [check_antennas -report_file $layout_dir/antenna_eco.rpt]
 puts "eco: $antennas antenna violations on the detailed routes"

@@ -56,14 +56,7 @@ if {$antennas > 0} {
 }
 
 # Route in detail, and stop on any marker left
-detailed_route -output_drc $layout_dir/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-set markers 0
-if {[file exists $layout_dir/route_drc.rpt]} {
-  set report [open $layout_dir/route_drc.rpt]
-  set markers [regexp -all {violation type} [read $report]]
-  close $report
-}
+set markers [route_in_detail $layout_dir/route_drc.rpt]
 puts "route: $markers markers after detailed routing"
 set antennas [check_antennas -report_file $layout_dir/antenna_routed.rpt]
 puts "route: $antennas antenna violations on the detailed routes"

@@ -110,3 +110,16 @@ proc write_stage {name} {
   write_def $::layout_dir/$name.def
   puts "flow: wrote $::layout_dir/$name.odb"
 }
+
+# Route in detail, and count the markers that the router leaves
+proc route_in_detail {report} {
+  detailed_route -output_drc $report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  set markers 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set markers [regexp -all {violation type} [read $file]]
+    close $file
+  }
+  return $markers
+}
