@@ -50,6 +50,8 @@ final DEF has the checksum 95c52018 (sha256). Verdicts:
    check: PASSED, the views match the layout
    check: every broken view failed, as it must
 
+.. image:: ../doc/layout_routed.png
+
 Clock report
 ------------
 
