@@ -123,6 +123,7 @@ module chiniot_lse #(
   lse_regbank u_regbank (
     .clk(clk),
     .rst_n(top_rst_n),
+    .scan_en(scan_en),
     .xreq(xreq),
     .x_write(x_write),
     .x_addr(x_addr),

@@ -163,6 +163,8 @@ module lse_color #(
     .COLOR(COLOR)
   ) u_detect (
     .clk(detect_clk),
+    .core_clk(clk),
+    .scan_en(scan_en),
     .rst_n(rst_n),
     .clk_en(detect_clk_en),
     .cfg_base(base_q),
@@ -293,6 +295,8 @@ module lse_color #(
 
   lse_ram_256x128 u_cluster_list (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(cl_enable),
     .write(cl_write),
     .addr(cl_addr),
@@ -335,6 +339,8 @@ module lse_color #(
 
   lse_ram_256x128 u_tile_map (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(tm_enable),
     .write(tm_write),
     .addr(tm_addr),
@@ -372,6 +378,8 @@ module lse_color #(
 
   lse_ram_256x64 u_lens_a (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(lens_a_enable),
     .write(lens_a_write),
     .addr(lens_a_addr),
@@ -381,6 +389,8 @@ module lse_color #(
 
   lse_ram_256x64 u_lens_b (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(lens_b_enable),
     .write(lens_b_write),
     .addr(lens_b_addr),

@@ -3,6 +3,8 @@ module lse_detector #(
   parameter int COLOR = 0
 ) (
   input  logic         clk,
+  input  logic         core_clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   output logic         clk_en,
 
@@ -353,8 +355,13 @@ module lse_detector #(
   assign row_read_enable = update_read | engine_read;
   assign row_read_addr = update_read ? {pixel_y[4], 1'b0, pixel_x[8:4]} : {extract_cy[0], 1'b0, extract_cell};
 
+  // The row store takes the ungated core clock through gates of its own, so
+  // that no clock gate drives another. Its enables imply clk_en, so it is
+  // clocked in no cycle in which the unit's gate is closed.
   lse_ram_1r1w_128x64 u_row_store (
-    .clk(clk),
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .read_enable(row_read_enable),
     .read_addr(row_read_addr),
     .rdata(row_rdata),

@@ -1,6 +1,9 @@
-// Two-port register file, 128 words of 64 bits, one clock
+// Two-port register file, 128 words of 64 bits, one clock, a clock gate on
+// each port
 module lse_ram_1r1w_128x64 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [6:0]  read_addr,
   output logic [63:0] rdata,
@@ -9,9 +12,30 @@ module lse_ram_1r1w_128x64 (
   input  logic [63:0] wdata
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // Each port's clock edge comes only in the cycles in which that port is
+  // enabled (and in reset and shift, as for every gate)
+  lse_clock_gate u_gate_read (
+    .clk(clk),
+    .enable(read_enable),
+    .rst_n(rst_n),
+    .test_enable(scan_en),
+    .gclk(read_clk)
+  );
+
+  lse_clock_gate u_gate_write (
+    .clk(clk),
+    .enable(write_enable),
+    .rst_n(rst_n),
+    .test_enable(scan_en),
+    .gclk(write_clk)
+  );
+
   fakeregfile_128x64 u_ram (
-    .rclk(clk),
-    .wclk(clk),
+    .rclk(read_clk),
+    .wclk(write_clk),
     .ren_in(read_enable),
     .raddr_in(read_addr),
     .rdata_out(rdata),

@@ -1,6 +1,8 @@
-// Single-port SRAM, 256 words of 128 bits
+// Single-port SRAM, 256 words of 128 bits, behind its own clock gate
 module lse_ram_256x128 (
   input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   addr,
@@ -8,8 +10,21 @@ module lse_ram_256x128 (
   output logic [127:0] rdata
 );
 
-  fakeram_256x128 u_ram (
+  logic gclk;
+
+  // The macro's clock edge is needed only where it is accessed: the gate
+  // opens in exactly the cycles in which ce_in is high (and in reset and
+  // shift, as every gate does). The read data hold between accesses either way.
+  lse_clock_gate u_gate (
     .clk(clk),
+    .enable(enable),
+    .rst_n(rst_n),
+    .test_enable(scan_en),
+    .gclk(gclk)
+  );
+
+  fakeram_256x128 u_ram (
+    .clk(gclk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(addr),

@@ -2,6 +2,7 @@
 module lse_regbank (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              xreq,
   input  logic              x_write,
@@ -128,7 +129,20 @@ module lse_regbank (
   // take the held access behind the synchronized request
   assign start = (state == IDLE) & request_seen & ~xack;
 
-  always_ff @(posedge clk) begin
+  // Clock the command, configuration and read-back registers only during an
+  // access, for power. Every one of them loads only on start or in a later
+  // state of the access, so they hold while the bank is idle either way.
+  logic bank_clk;
+
+  lse_clock_gate u_gate_bank (
+    .clk(clk),
+    .enable(start | (state != IDLE)),
+    .rst_n(rst_n),
+    .test_enable(scan_en),
+    .gclk(bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
     if (start) begin
       command_write <= x_write;
       command_addr <= x_addr;
@@ -141,7 +155,7 @@ module lse_regbank (
   assign readback_select = command_wdata[11:8];
   assign readback_color = command_wdata[13:12];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (state == DECODE) begin
       global_block <= (command_addr[9:4] == 6'd0);
       for (int c = 0; c < 3; c++) begin
@@ -230,14 +244,14 @@ module lse_regbank (
   end
 
   // return read data, zero for a write
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (perform) begin
       x_rdata <= command_write ? 32'd0 : read_data;
     end
   end
 
   // global registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       drive_loaded <= 1'b0;
       pair <= '0;
@@ -278,7 +292,7 @@ module lse_regbank (
   end
 
   // color configuration
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       for (int c = 0; c < 3; c++) begin
         cfg_base[c] <= 12'h100;
@@ -324,7 +338,7 @@ module lse_regbank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (readback_start) begin
       mem_addr <= readback_word;
     end else if (drive_start) begin
@@ -337,7 +351,7 @@ module lse_regbank (
   assign readback_wide = (mem_address[11:9] == 3'd0);
   assign readback_data = mem_rdata[mem_address[13:12]];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       mem_data <= '0;
     end else if (state == MEMORY_READ) begin

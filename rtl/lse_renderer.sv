@@ -219,6 +219,8 @@ module lse_renderer #(
 
     lse_ram_256x64 u_drive (
       .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
       .enable(table_enable),
       .write(drv_req & drv_write),
       .addr(table_addr),
