@@ -37,6 +37,8 @@ export CTS_CLUSTER_DIAMETER = 30
 # Its nets get the tree builder's double spacing
 export CTS_NDR = full
 export CTS_SRAM_BUFFER = BUFx12f_ASAP7_75t_L
+export SRAM_GATE_CELL = ICGx3_ASAP7_75t_L
+export SRAM_GATE_ENABLE = ENA
 export SRAM_CLOCK_PINS = clk rclk wclk
 
 # Ports

@@ -284,11 +284,29 @@ proc build_clock_trunk {clock_port} {
     }
   }
 
+  # Set aside the gates of single SRAM clock pins. Each stays on its pin and
+  # joins the SRAM's branch beside the macro, and the pin is grouped with the
+  # free registers, as an ungated pin would be.
+  set unit_gates {}
+  set sram_gated {}
+  foreach gate_pin [dict get $loads gates] {
+    set gate [$gate_pin getInst]
+    set gated [clock_loads [[$gate findITerm $::env(CLOCK_GATE_OUTPUT)] getNet]]
+    if {[llength [dict get $gated gates]] > 0} {
+      error "clock trunk: [$gate getName] drives another clock gate"
+    }
+    if {[llength [dict get $gated registers]] == 0 && [llength [dict get $gated macros]] == 1} {
+      lappend sram_gated {*}[dict get $gated macros]
+    } else {
+      lappend unit_gates $gate_pin
+    }
+  }
+
   # Gate each unit's registers by tap: the original gate keeps its largest
   # group, and each other group gets a copy of the gate
   set stages {}
   set macro_pins {}
-  foreach gate_pin [dict get $loads gates] {
+  foreach gate_pin $unit_gates {
     set gate [$gate_pin getInst]
     set gated_net [[$gate findITerm $::env(CLOCK_GATE_OUTPUT)] getNet]
     set gated [clock_loads $gated_net]
@@ -327,7 +345,7 @@ proc build_clock_trunk {clock_port} {
   }
 
   # Put the free registers under a buffer at each tap
-  set free [loads_by_tap [concat [dict get $loads registers] [dict get $loads macros]]]
+  set free [loads_by_tap [concat [dict get $loads registers] [dict get $loads macros] $sram_gated]]
   dict for {tap tap_members} $free {
     set index 0
     foreach members [split_group $tap_members] {
@@ -434,16 +452,19 @@ proc build_clock_trunk {clock_port} {
       lappend group_nets [lindex $entry 1]
     }
   }
-  puts [format "clock trunk: %d trunk and tap buffers, %d gate stages, %d macro clock pins held back" \
-    [llength $trunk_cells] [llength $group_nets] [expr {[llength $macro_pins] / 2}]]
+  puts [format "clock trunk: %d trunk and tap buffers, %d gate stages, %d macro clock pins held back, %d of them gated" \
+    [llength $trunk_cells] [llength $group_nets] [expr {[llength $macro_pins] / 2}] [llength $sram_gated]]
   return [list $trunk_cells $trunk_nets $group_nets $macro_pins]
 }
 
-# Give each SRAM clock pin a branch of two buffers from its gate stage's
-# net: the first stands beside the stage and is sized later to match the
-# flops' depth, the second drives the pin from beside the macro edge. A macro
-# pin of 25 fF on a leaf of flops, or a buffer hung on a leaf's parent, would
-# slow the flops around it.
+# Give each SRAM clock pin a branch of two cells: the first, a buffer, stands
+# beside the pin's gate stage and is sized later to match the flops' depth,
+# the second drives the pin from beside the macro edge. A macro pin of 25 fF
+# on a leaf of flops, or a buffer hung on a leaf's parent, would slow the
+# flops around it. Where the pin has its own clock gate, the gate is the
+# second cell, and the branch starts at the stage's input rather than its
+# output: the gate takes about 40 ps more than a buffer, about one stage. The
+# first buffer's name carries the stage's name.
 proc hang_macro_pins {sram_pins} {
   set branches {}
   foreach {iterm root} $sram_pins {
@@ -451,9 +472,27 @@ proc hang_macro_pins {sram_pins} {
     set box [[$iterm getInst] getBBox]
     set step [dbu [expr {$::env(MACRO_HALO) + 1.0}]]
     set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? $x - $step : $x + $step}]
-    lassign [inst_center [[net_driver $root] getInst]] stage_x stage_y
-    $iterm connect $root
+    set stage [[net_driver $root] getInst]
+    lassign [inst_center $stage] stage_x stage_y
     set pin_name [iterm_name $iterm]
+    if {[$iterm getNet] ne "NULL"} {
+      set last [[net_driver [$iterm getNet]] getInst]
+      $last swapMaster [master $::env(SRAM_GATE_CELL)]
+      place_clock_cell $last $x $y
+      set index [llength $branches]
+      set net [new_net clknet_sram_$index]
+      [$last findITerm $::env(CLOCK_GATE_INPUT)] connect $net
+      set tap_net [[stage_input $stage] getNet]
+      set kept [$tap_net isDoNotTouch]
+      $tap_net setDoNotTouch 0
+      set first [clock_buffer clkbuf_sram_[$stage getName]_$index [lindex $::env(CLOCK_MACRO_BUFFERS) 0] \
+        $tap_net $net $stage_x $stage_y]
+      $tap_net setDoNotTouch $kept
+      lappend branches $iterm $first $root
+      puts [format "clock trunk: %s on a gated branch beside %s" $pin_name [$stage getName]]
+      continue
+    }
+    $iterm connect $root
     set last [insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) -load_pins [get_pins $pin_name] \
       -location [list [um $x] [um $y]] -buffer_name clkbuf_sram -net_name clknet_sram]
     set input [$last findITerm [lindex $::env(CLOCK_BUFFER_PINS) 0]]
@@ -497,11 +536,11 @@ proc group_sinks {net} {
       }
       set inst [$iterm getInst]
       set cell [[$inst getMaster] getName]
-      if {[[$inst getMaster] isBlock] || !([string match BUF* $cell] || [string match HB* $cell])} {
+      if {[[$inst getMaster] isBlock] || !([string match BUF* $cell] || [string match HB* $cell] || [string match $::env(CLOCK_GATE_PATTERN) $cell])} {
         lappend sinks $iterm
         continue
       }
-      set output [$inst findITerm [lindex $::env(CLOCK_BUFFER_PINS) 1]]
+      set output [stage_output $inst]
       if {[$output getNet] ne "NULL"} {
         lappend queue [$output getNet]
       }
@@ -659,7 +698,7 @@ proc clock_gate_stages {} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && ![string match clkbuf_sram_* [[$iterm getInst] getName]]} {
         lappend stages [$iterm getInst]
       }
     }
@@ -668,7 +707,7 @@ proc clock_gate_stages {} {
 }
 
 # Find the SRAM branches again: each macro clock pin, the first buffer of
-# its branch, and the net that feeds that buffer
+# its branch, and the output net of its gate stage
 proc macro_branches {} {
   set branches {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -680,9 +719,16 @@ proc macro_branches {} {
         continue
       }
       set last [[net_driver [$iterm getNet]] getInst]
-      set input [$last findITerm [lindex $::env(CLOCK_BUFFER_PINS) 0]]
+      set input [stage_input $last]
       set first [[net_driver [$input getNet]] getInst]
       set root [[$first findITerm [lindex $::env(CLOCK_BUFFER_PINS) 0]] getNet]
+      if {[regexp {^clkbuf_sram_(.+)_[0-9]+$} [$first getName] -> stage_name]} {
+        set stage [[ord::get_db_block] findInst $stage_name]
+        if {$stage eq "NULL"} {
+          error "clock trunk: no gate stage $stage_name for [iterm_name $iterm]"
+        }
+        set root [[stage_output $stage] getNet]
+      }
       lappend branches $iterm $first $root
     }
   }
@@ -808,4 +854,59 @@ proc size_leaf_buffers {leaves} {
 proc stage_net_of {leaf} {
   set branch [[net_driver [[stage_input $leaf] getNet]] getInst]
   return [[stage_input $branch] getNet]
+}
+
+# Late clock arrival at the registers behind some data pins in one scene, in
+# ps after the capturing edge, by the setup path to each pin
+proc scene_arrivals {pins scene} {
+  set arrivals {}
+  foreach end [find_timing_paths -path_delay max -scenes $scene -to $pins -group_path_count 100000 -endpoint_path_count 1] {
+    lappend arrivals [expr {([$end target_clk_arrival] - [$end target_clk_time]) * 1e12}]
+  }
+  return $arrivals
+}
+
+# Report each SRAM clock pin's lead on the latest flop of its gate stage at
+# SS and FF, and the worst hold slack at FF on the SRAM's inputs
+proc report_sram_branches {stage} {
+  puts [format "%s: %-54s %7s %7s %6s %7s %7s %6s %8s" $stage "SRAM clock pin" "ss pin" "flops" "lead" "ff pin" "flops" "lead" "ff hold"]
+  set leads {}
+  set holds {}
+  foreach {iterm first root} [macro_branches] {
+    set macro [string map {\\ ""} [[$iterm getInst] getName]]
+    set clock_pin [[$iterm getMTerm] getName]
+    set inputs {}
+    foreach pin [get_pins $macro/*] {
+      set name [get_property $pin lib_pin_name]
+      if {[get_property $pin direction] eq "input" && ![sta::is_clock $pin]
+          && ($clock_pin eq "clk" || [string index $name 0] eq [string index $clock_pin 0])} {
+        lappend inputs $pin
+      }
+    }
+    set flops {}
+    foreach sink [group_sinks $root] {
+      set inst [$sink getInst]
+      if {![[$inst getMaster] isBlock] && [$inst findITerm D] ne "NULL"} {
+        lappend flops [get_pins [string map {\\ ""} [$inst getName]]/D]
+      }
+    }
+    set row [list "$macro/$clock_pin"]
+    foreach scene {ss ff} {
+      set pin_arrivals [scene_arrivals $inputs $scene]
+      set flop_arrivals [scene_arrivals $flops $scene]
+      if {[llength $pin_arrivals] == 0 || [llength $flop_arrivals] == 0} {
+        error "$stage: no timed paths to $macro/$clock_pin or the flops of its stage"
+      }
+      set pin_arrival [tcl::mathfunc::max {*}$pin_arrivals]
+      set latest [tcl::mathfunc::max {*}$flop_arrivals]
+      lappend row $pin_arrival $latest [expr {$latest - $pin_arrival}]
+      lappend leads [expr {$latest - $pin_arrival}]
+    }
+    set hold [lindex [find_timing_paths -path_delay min -scenes ff -to $inputs] 0]
+    lappend row [expr {[$hold slack] * 1e12}]
+    lappend holds [expr {[$hold slack] * 1e12}]
+    puts [format "%s: %-54s %7.1f %7.1f %6.1f %7.1f %7.1f %6.1f %8.1f" $stage {*}$row]
+  }
+  puts [format "%s: SRAM clock leads %.1f to %.1f ps, worst hold at ff on SRAM inputs %.1f ps" $stage \
+    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [tcl::mathfunc::min {*}$holds]]
 }

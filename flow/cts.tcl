@@ -53,16 +53,16 @@ clock_tree_synthesis -clk_nets reg_clk -buf_list $::env(CTS_BUFFERS) -root_buf $
   -no_gate_clones
 
 # Hang the SRAM clock pins on the local trees, then pad the early gate stages
-set sram_branches [hang_macro_pins $sram_pins]
+hang_macro_pins $sram_pins
 set ::clock_tree_built 1
 read_constraints
 clock_wires
 estimate_parasitics -placement
 size_leaf_buffers $leaves
-size_macro_buffers $sram_branches
 report_clock_stages $stages
 balance_gate_stages $stages
 report_clock_stages $stages
+size_macro_buffers [macro_branches]
 
 # Time with the built tree, and refer the port budgets to its mean arrival
 set ::clock_tree_built 1

@@ -27,6 +27,7 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew 
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 puts [format "place: setup WNS %.1f ps, TNS %.1f ps, target WNS %s ps" $wns $tns $::env(SETUP_WNS_TARGET)]
+report_sram_gate_enables place
 report_design_area
 
 write_stage placed

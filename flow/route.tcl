@@ -22,10 +22,10 @@ report_corners grt
 # which foretell the routed clock better than the placement did
 global_route -start_incremental
 set ::clock_parasitics -global_routing
-size_macro_buffers [macro_branches]
 set stages [clock_gate_stages]
 balance_gate_stages $stages
 report_clock_stages $stages
+size_macro_buffers [macro_branches]
 
 # Repair slew and load on the global routes, the scan enable and test mode
 # trees included. The timer leaves out the nets that case analysis holds
@@ -46,6 +46,8 @@ global_route -end_incremental -guide_file $layout_dir/route.guide -congestion_re
 global_connect
 estimate_parasitics -global_routing
 report_corners grt
+report_sram_gate_enables grt -scenes ss
+report_sram_branches grt
 write_db $layout_dir/grt.odb
 
 # Check antennas, and stop on any violation, because the kit has no diode cell

@@ -123,3 +123,50 @@ proc route_in_detail {report} {
   }
   return $markers
 }
+
+# Clock gates of single SRAM clock pins, with the pin that each one drives
+proc sram_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::env(CLOCK_GATE_PATTERN) [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm $::env(CLOCK_GATE_OUTPUT)] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      lappend gates $inst [lindex $loads 0]
+    }
+  }
+  return $gates
+}
+
+# Report the setup slack at SS of every SRAM clock gate's enable, worst first.
+# Give the scene where several are defined.
+proc report_sram_gate_enables {stage args} {
+  set rows {}
+  foreach {gate pin} [sram_gates] {
+    set name [string map {\\ ""} [$gate getName]]
+    set end [lindex [find_timing_paths -path_delay max {*}$args -to [get_pins $name/$::env(SRAM_GATE_ENABLE)]] 0]
+    if {$end eq ""} {
+      error "$stage: no timed path to $name/$::env(SRAM_GATE_ENABLE)"
+    }
+    lappend rows [list [expr {[$end slack] * 1e12}] $name [get_full_name [$end startpoint]]]
+  }
+  if {[llength $rows] == 0} {
+    error "$stage: no SRAM clock gates found"
+  }
+  puts "$stage: SRAM clock gate enables at SS, setup slack in ps, worst first"
+  foreach row [lsort -real -index 0 $rows] {
+    puts [format "  %8.1f  %-58s from %s" {*}$row]
+  }
+  lassign [lindex [lsort -real -index 0 $rows] 0] worst gate_name
+  report_checks -path_delay max {*}$args -to [get_pins $gate_name/$::env(SRAM_GATE_ENABLE)] -digits 1 -fields {slew capacitance fanout}
+}
