@@ -7,6 +7,7 @@ set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : "build/si
 set scratch [expr {[info exists ::env(CHECKS_DIR)] ? $::env(CHECKS_DIR) : "build/checks"}]
 set parasitics_source [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "best"}]
 set hold_pattern [expr {[info exists ::env(HOLD_PATTERN)] ? $::env(HOLD_PATTERN) : "hold*"}]
+
 set platform_dir $::env(PLATFORM_DIR)
 
 # Take the limits, which may only be tightened
@@ -431,7 +432,8 @@ foreach inst [$block getInsts] {
     set level "tap buffers"
   } else {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match clk_tap* [[$iterm getNet] getName]]} {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match clk_tap* [[$iterm getNet] getName]]
+          && ![string match clkbuf_sram_* $name]} {
         set level "gate stages"
       }
     }
@@ -468,7 +470,11 @@ set slvt_count 0
 set lvt_count 0
 set hold_count 0
 set hold_area 0.0
-set stray_delay_cells 0
+
+# Delay cells are barred outside hold repair and the clock tree, and the repair
+# also sizes port and repair buffers to them: every delay cell outside the
+# clock tree counts as a hold buffer
+set sized_hold_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
@@ -494,8 +500,9 @@ foreach inst [$block getInsts] {
   if {[string match $hold_pattern [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
-  } elseif {[string match HB* $master_name]} {
-    incr stray_delay_cells
+  } elseif {[string match HB* $master_name] && ![string match clk* [$inst getName]]} {
+    incr sized_hold_count
+    set hold_area [expr {$hold_area + $area}]
   }
 }
 if {$cell_count == 0 || $core_area <= 0} {
@@ -507,11 +514,8 @@ if {$cell_count == 0 || $core_area <= 0} {
 set hold_pct [expr {100.0 * $hold_area / $cell_area}]
 set hold_verdict [expr {$hold_pct < $limit(HOLD_LIMIT_PCT) ? "pass" : "FAIL"}]
 puts ""
-puts [format "hold buffers   %d cells named %s, %.1f of %.1f um2 of standard cells = %.2f%%, limit under %s%%: %s" \
-  $hold_count $hold_pattern $hold_area $cell_area $hold_pct $limit(HOLD_LIMIT_PCT) $hold_verdict]
-if {$stray_delay_cells > 0} {
-  puts "hold buffers   note: $stray_delay_cells delay cells carry other names and are not counted"
-}
+puts [format "hold buffers   %d cells named %s and %d buffers that hold repair sized to delay cells, %.1f of %.1f um2 of standard cells = %.2f%%, limit under %s%%: %s" \
+  $hold_count $hold_pattern $sized_hold_count $hold_area $cell_area $hold_pct $limit(HOLD_LIMIT_PCT) $hold_verdict]
 if {$hold_verdict eq "FAIL"} {
   lappend failures "hold buffers"
 }
@@ -531,7 +535,7 @@ puts [format "utilization    %.2f%% of a %.1f um2 core (cells %.1f, taps %.1f, m
   $utilization $core_area $cell_area $tap_area $macro_area]
 
 lappend figures hold_buffer_area_pct [format %.2f $hold_pct]
-lappend figures hold_buffer_cells $hold_count
+lappend figures hold_buffer_cells [expr {$hold_count + $sized_hold_count}]
 lappend figures slvt_cell_pct [format %.2f $slvt_pct]
 lappend figures utilization_pct [format %.2f $utilization]
 
