@@ -175,3 +175,13 @@ port-hold-bad:
 	@[ "$$(cat $(BAD_DIR)/port_hold_short.rpt.status)" != 0 ] || { echo "port-hold-bad: a short SPEF passed"; exit 1; }
 	@grep "FAIL" $(BAD_DIR)/port_hold_short.rpt
 	@echo "port-hold-bad: every broken input failed, as it must"
+
+# Workload power by unit from a sign-off run's per-instance table. Add a
+# reference run with POWER_REFERENCE=LABEL=PATH, such as a rebuilt release.
+POWER_TABLE ?= build/signoff/full/power/instances.tsv
+POWER_REFERENCE ?=
+SRAM_FIXED_MW ?= 1.5
+
+.PHONY: power-split
+power-split:
+	python3 checks/power_split.py --fixed-mw $(SRAM_FIXED_MW) $(POWER_REFERENCE) this=$(POWER_TABLE)
