@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each fault below was shown with a failing
 case. The plan, and with it the specification and the interface document, was
 changed as the table says, and no requirement was eased. A second reading of the
-plan added DR-15 to DR-19. The last column names the testbench run or the flow
-step that covers the row; the testbench's own guide lists what each run checks.
+plan added DR-15 to DR-19, and the plan of release 1.1, which gates the SRAM
+clocks for power, added DR-20 to DR-24. The last column names the testbench
+run, the flow step or the run that covers the row; the testbench's own guide
+lists what each run checks.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +114,28 @@ step that covers the row; the testbench's own guide lists what each run checks.
      - high
      - The acknowledged state is kept on ``reg_clk``. ``reg_ack`` stays high until ``reg_req`` falls, and only an unanswered request reaches the core after its reset.
      - bench: reset_sweep (core reset with acknowledge high)
+   * - DR-20
+     - A gate enable that is a registered copy of the tile map's access opens a cycle late on the line-0 read, which is decided in the cycle of ``line0_ack``, and the first tile takes a stale index.
+     - high
+     - Each SRAM gate's enable is the macro's own enable, so the gate is open in every cycle that accesses it. The enables meet the gate's setup at SS.
+     - lockstep against release 1.0 (gate-closed check); SRAM gate enable report at placement and global routing
+   * - DR-21
+     - A row-store gate nested under the detector's gate is left on the gated net by the trunk script, with eight clock cells to the row store and an unsized ICGx1 driving both of its clock pins: 20 to 50 ps more insertion.
+     - medium
+     - No clock gate drives another. The row store's read and write ports each take a gate fed from the ungated ``clk``, and the trunk script stops on a gate that drives another.
+     - release run's clock report (cells to each sink, row-store groups at SS and FF)
+   * - DR-22
+     - A gate placed as the last cell of an SRAM branch below its stage is about 40 ps slower than the buffer it replaces, lands the macro's clock late and costs hold on about 1,950 SRAM input pins at FF.
+     - high
+     - The gate stands beside the macro after the sized first buffer, and the branch starts at the stage's input. SRAM pins have six clock cells to the flops' seven.
+     - SRAM clock lead and SRAM input hold report after global routing; sign-off hold at FF in the release run
+   * - DR-23
+     - After gating, the workload's figure follows its low render duty and understates the block's power at 3.0 and 6.4 Gpix/s.
+     - medium
+     - The estimates at both rates stand beside the workload figure, from each SRAM's open-cycle fraction in a render run and its energy per cycle.
+     - release run's power split (``make power-split``); ``tb/sram_duty.py`` on the workload run
+   * - DR-24
+     - A lockstep at the ports from a zero start misses a gate that drops accesses whose data never reach a port, and sign-off's equivalence check compares release 1.1 only with itself.
+     - high
+     - The lockstep against release 1.0 compares every SRAM pin at every access and every array at the end, and fails on any access behind a closed gate.
+     - ``tb/lockstep.py --release 35b8f8d`` and its planted fault (``--gate-fault``)

@@ -136,8 +136,9 @@ take under 40,000 cycles.
 Phase renderer
 --------------
 
-The renderer front end takes a line request, reads the tile map (four words a
-line), then the lens element of each of the 64 tiles of the line, and sets up
+The renderer front end takes a line request, then for each of the 64 tiles of
+the line reads the tile-map word that holds the tile's index (four words a line,
+each read for each of its 16 tiles) and the tile's lens element, and sets up
 each generator for the tile. The formulas are in the interface document,
 section Output content. Generator ``g`` (0 or 1) takes pixels ``u = 2m + g``.
 Because the phase is quadratic in ``u``, each generator steps it by forward
@@ -192,6 +193,20 @@ Memories
 Every SRAM sits behind a wrapper (``lse_ram_*``). Read data is valid in the
 cycle after the read.
 
+Each wrapper clocks its macro through a clock gate of its own, whose enable is
+the macro's own enable: ``ce_in``, or ``ren_in`` and ``wen_in`` for the row
+store's read and write ports, which have a gate each. The gate is therefore
+open in exactly the cycles that access the macro, and also in reset and shift,
+as every gate is. A registered copy of the access would open the gate a cycle
+late, and the tile map's line-0 read, which is decided in the cycle of
+``line0_ack``, would lose its word (DR-20). The enables come from registers of
+the same slice and from the register bank through a few gates, so they meet the
+gate's setup with room to spare. Between accesses a macro keeps its read data,
+since it changes ``rd_out`` only on an access. The drive tables' held read data,
+the lens data routed by the bank of the read, and the allocator's and solver's
+cluster-list words therefore see the values that a free-running clock would
+give them.
+
 ====================== ============================ ======= ===================================================
 Memory (instance)      Macro                        Count   Users, in priority order
 ====================== ============================ ======= ===================================================
@@ -231,9 +246,22 @@ only behind the synchronized request or acknowledge.
 Each domain has its own reset synchronizer, with an asynchronous assert. The
 synchronized core reset is registered again in each color slice and acts
 synchronously, because ASAP7 scan flip-flops have no asynchronous reset. Every
-unit and generator has its own clock gate (``lse_clock_gate``, around ICGx1),
-whose enable is forced on while its slice is in reset, so every gated register
-sees the reset. Its test enable is ``scan_en``.
+unit and generator, every SRAM clock pin and the register bank has its own
+clock gate (``lse_clock_gate``, around ICGx1), whose enable is forced on while
+its slice is in reset, so every gated register sees the reset. Its test enable
+is ``scan_en``, so that shift clocks every register and every SRAM branch.
+
+No clock gate drives another: every gate takes the ungated ``clk``. The row
+store's gates are therefore fed from ``clk`` rather than from the detector's
+gated clock. Their enables imply the detector's own, so the row store is
+clocked in no cycle in which the detector's gate is closed. A gate under
+another gate would add a cell to its branch and leave an unsized gate on the
+gated net (DR-21).
+
+The register bank's command, configuration and read-back registers load only
+during a register access. Their gate opens in the cycle in which an access
+starts and stays open until the bank returns to idle. The handshake state, the
+acknowledge, ``STATUS`` and the memory request stay on ``clk``.
 
 All registers but the two reset synchronizers are scanned, in eight chains. The
 register-clock registers end chain 7 behind a lockup latch. In shift mode the
@@ -285,29 +313,44 @@ net and the branch buffers drive the long wires. Each leaf buffer drives up to
 24 registers, cut into equal groups by halving the stage's registers across
 their wider side, and stands at the middle of its group. The leaf buffers are
 sized from BUFx4 to BUFx12f on the placement estimates, so that the leaves of a
-stage end together. Each SRAM clock pin hangs on a branch of two buffers from
-its stage. The first buffer is sized so that the macro's clock comes 3 ps ahead
-of the last register of its stage. Stages that the clock reaches early are
-padded after the gate with delay cells or buffers until the last register of
-every stage lies within 6 ps of the latest. The padding runs on the placement
-estimates after the tree and again on the global routes. Every clock cell is
-LVT.
+stage end together. Stages that the clock reaches early are padded after the
+gate with delay cells or buffers until the last register of every stage lies
+within 6 ps of the latest. The padding runs on the placement estimates after
+the tree and again on the global routes. Every clock cell is LVT.
 
-The design keeps equal depth: every flop and every SRAM clock pin of ``clk``
-has the same seven clock cells between the port and itself (root, two trunk
-levels, tap, gate stage, branch and leaf, or the SRAM branch's two buffers),
-and only the pads differ, one to three on every path. The clock report counts
-them on every layout. Under 5% OCV the uncommon part of any launch and capture
-pair then holds the same kinds of cells at every level, so the derate's
-pessimism follows the delay of the uncommon part rather than a difference in
-structure. ``reg_clk`` has its own two-level tree from the tree builder.
+Each SRAM clock pin belongs to the free stage of its tap and hangs on a branch
+of two cells: a buffer beside the stage and the pin's own clock gate, an ICGx3,
+beside the macro. The buffer takes the clock from the stage's input, the tap
+net, and is sized so that the macro's clock comes 3 ps ahead of the last
+register of its stage. The sizing runs after the padding, on the placement
+estimates and again on the global routes.
+
+Every flop of ``clk`` has seven clock cells between the port and itself (root,
+two trunk levels, tap, gate stage, branch and leaf) and every SRAM clock pin
+six (root, two trunk levels, tap, branch buffer and gate). Only the pads add to
+them, one to three on a flop's path and none on an SRAM's. The clock report
+counts them on every layout. The gate takes about 62 ps at SS with the macro's
+25 fF pin, against about 20 ps for the BUFx12f that drove the pin before, so it
+stands in the place of a stage as well as of the buffer. With the gate in the
+place of the buffer on a branch below the stage, the SRAM pins landed up to
+39 ps after the last register of their stages on the placement estimates at
+SS, even with the fastest first buffer, and every ps of it is hold lost on the
+macro's inputs (DR-22). Taken from the tap net, the branch lands the SRAM pins
+between 11.2 ps after and 13.5 ps before the last register of their stages at
+SS, and 1.6 to 17.8 ps before it at FF, after global routing in the release 1.1
+run, and the macros' inputs keep 20.5 ps of hold at FF before detailed
+routing. Under 5% OCV the uncommon part of a launch and capture pair between a
+flop and an SRAM holds a gate where the flop's path holds a stage and a leaf,
+so the derate's pessimism there follows about 60 ps of cells of another kind.
+The register paths into and out of the SRAMs are timed with it. ``reg_clk``
+has its own two-level tree from the tree builder.
 
 The insertion budget at SS was 130 ps for the trunk and 170 ps for the local
-trees, against 350 ps. In the layout of release 1.0, at SS on
-sign-off's parasitics, the tap buffers put out the clock at 175.7 to 196.4 ps
-and the registers see it at 280.5 to 315.4 ps: the trunk takes 46 to 66 ps more
-than its budget, and the local trees take 84 to 140 ps of their 170. Most of the trunk's time
-is in its four buffer levels, each 25 ps or more at SS even with a sharp edge,
+trees, against 350 ps. In the layout of release 1.1, at SS on
+sign-off's parasitics, the tap buffers put out the clock at 173.8 to 195.3 ps
+and the registers and SRAM pins see it at 286.0 to 318.5 ps: the trunk takes 44
+to 65 ps more than its budget, and the local trees take 91 to 145 ps of their
+170. Most of the trunk's time is in its four buffer levels, each 25 ps or more at SS even with a sharp edge,
 and a quarter in the wires. A trunk without the quarter-point level, fed by two
 root buffers, and with the tap buffers in the band, came 14 to 19 ps earlier at
 every corner but gave 1.5 to 1.7 ps more skew, so the binary trunk stays.
@@ -318,9 +361,11 @@ from bump sites every 50 um in two rows along the strip. M9 straps repeat every
 Over each SRAM, and only there, vertical M5 straps cross all of its M4 supply
 stripes and horizontal M6 straps tie them together, with stacks of up to 5 x 5
 cuts to M9. M8 runs in two corridors without rows, at a quarter and three
-quarters of the core height. Each SRAM draws 1.5 mW.
-The 3% static drop is split into 2.2% for M8 and M9, 0.5% for via stacks and
-rails, and 0.3% reserve.
+quarters of the core height. The drop is judged with each SRAM drawing 1.5 mW
+at any activity. Sign-off adds that to each macro on top of the clock energy of
+its view at the workload's activity, so the drop it reads is at or above this
+assumption, with or without the SRAM clock gates. The 3% static drop is split
+into 2.2% for M8 and M9, 0.5% for via stacks and rails, and 0.3% reserve.
 
 Timing budget
 -------------
