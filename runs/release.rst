@@ -154,6 +154,18 @@ main   0              58,761 in 14 rules
 12     0              57,775 in 16 rules
 ====== ============== ===================
 
+Power, corrected
+----------------
+
+The 92.19 mW of SRAM power in the 100.22 mW of this run is not the fakeram
+views' alone. The views' energy on the clock pins, with the macros' leakage,
+gave 60.69 mW: 2.86 mW of clock-pin energy for each SRAM of 256 words, clocked
+in every cycle, and 2.17 mW for each row store, clocked behind the detector's
+gate. The other 31.50 mW are the fixed 1.5 mW per SRAM that sign-off adds to
+each macro at any activity. The IR figure of this run therefore assumes about
+4.4 mW for each SRAM of 256 words, more than the specification's 1.5 mW, and is
+conservative. The split by unit is in the record "Release 1.1 run".
+
 Not met or not run
 ------------------
 

@@ -1,16 +1,16 @@
 name,figure,value
 chiniot_lse,bench_line_latency_cycles,14
 chiniot_lse,bench_pixel_rate_gpix,6.376
-chiniot_lse,cell_area_um2,7042.84
+chiniot_lse,cell_area_um2,6969.01
 chiniot_lse,core_area_um2,46144.2
 chiniot_lse,die_area_um2,48482.1
 chiniot_lse,excepted_endpoints,180
 chiniot_lse,exceptions,12
-chiniot_lse,hold_slack_ns,0.011621
+chiniot_lse,hold_slack_ns,0.01185
 chiniot_lse,max_delays_ns,0.941
 chiniot_lse,period_ns,0.941
-chiniot_lse,power_mw,100.218
-chiniot_lse,setup_slack_ns,0.036517
-chiniot_lse,synth_cells,37340
-chiniot_lse,timed_endpoints,38772
-chiniot_lse,wire_length_um,589894
+chiniot_lse,power_mw,44.0687
+chiniot_lse,setup_slack_ns,0.031164
+chiniot_lse,synth_cells,37424
+chiniot_lse,timed_endpoints,38832
+chiniot_lse,wire_length_um,628416
