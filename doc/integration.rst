@@ -7,9 +7,11 @@ edge and the modulator drive block on its south edge, and it runs from one
 supply. This guide gives what you need to place the block, connect it, time it,
 power it and test it. The behaviour at the ports is in the interface document.
 
-Every figure on this page comes from the release run of release 1.0 (the run
-record "Release 1.0 run"), on the layout that ``make signoff`` builds from the
-release commit, unless the text names another source.
+Every figure on this page comes from the release run of release 1.1 (the run
+record "Release 1.1 run"), on the layout that ``make signoff`` builds from the
+release commit, unless the text names another source. Release 1.1 differs from
+release 1.0 only inside the block, by its clock gates: its ports, pins, outline
+and behavior at the ports are those of release 1.0.
 
 Outline and pins
 ----------------
@@ -85,14 +87,14 @@ The mean arrivals that the constraints use are these:
 ======================= ============ ============ ============
 Mean clock arrival      SS           TT           FF
 ======================= ============ ============ ============
-``clk`` registers       281.0 ps     214.7 ps     178.0 ps
-``reg_clk`` registers   74.7 ps      54.0 ps      42.9 ps
+``clk`` registers       285.3 ps     217.5 ps     180.0 ps
+``reg_clk`` registers   77.9 ps      56.0 ps      44.5 ps
 ======================= ============ ============ ============
 
 Beyond that requirement the block keeps hold margin at FF, after 8 ps of hold
-uncertainty and 5% OCV: 11.6 ps on the register port (``reg_addr[6]``), 27.2 ps
-on the south inputs (``line_r_index[9]``) and 28.3 ps on the north inputs
-(``lum_data[7]``), on sign-off's parasitics. The ECO stage gives every endpoint
+uncertainty and 5% OCV: 11.9 ps on the register port (``reg_wdata[2]``), 20.9 ps
+on the south inputs (``phase_g_ready``) and 18.3 ps on the north inputs
+(``lum_data[0]``), on sign-off's parasitics. The ECO stage gives every endpoint
 inside the block at least 12 ps of hold at FF, so that a flat timing run of the
 chip, which can read a few ps less than the block alone, still closes.
 
@@ -103,16 +105,16 @@ the registers at the smallest input slew:
 =================== ===================== ===================== =====================
 Clock pin           SS                    TT                    FF
 =================== ===================== ===================== =====================
-``clk``             233.7 to 280.1 ps     178.2 to 215.3 ps     147.3 to 179.1 ps
-``reg_clk``         50.8 to 58.0 ps       38.9 to 44.5 ps       32.1 to 37.0 ps
+``clk``             241.8 to 288.2 ps     182.2 to 219.6 ps     145.3 to 182.1 ps
+``reg_clk``         53.0 to 60.3 ps       40.6 to 46.2 ps       33.6 to 38.2 ps
 =================== ===================== ===================== =====================
 
 The model leaves out the driving cell of the clock port and the OCV derate,
 which your own tree and your timing setup supply. The project's clock report
-gives, on sign-off's parasitics with the derate, late arrivals of 280.5 to
-315.4 ps at SS, 212.5 to 241.6 ps at TT and 174.9 to 200.6 ps at FF for the
+gives, on sign-off's parasitics with the derate, late arrivals of 286.0 to
+318.5 ps at SS, 214.1 to 241.5 ps at TT and 170.6 to 199.9 ps at FF for the
 flops and SRAM clock pins of ``clk``. Within each SRAM group (the macros and
-the flops around them) the arrivals spread by 34.5 ps at most.
+the flops around them) the arrivals spread by 29.6 ps at most.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous. Each is asserted without a clock
 and released through its own two-stage synchronizer, so they need no timing
@@ -145,16 +147,71 @@ chip's bumps onto the M9 straps. The IR figures assume a VDD and a VSS bump site
 every 50 um in two rows along the strip, at a quarter and three quarters of the
 die height, with the nets alternating between the rows, each site a 16 um pad
 that feeds the straps of its net under it. Sign-off read the static drop with
-ideal supplies at those 138 points of each net: 1.63% on VDD and 2.32% on VSS,
+ideal supplies at those 138 points of each net: 0.94% on VDD and 1.09% on VSS,
 against the block's limit of 3%. That limit is the block's alone, so budget the
 chip's own drop from the bumps down to the M9 straps on top of it.
 
 On the testbench's workload test at TT (one frame of the workload case
 through all three colors, then 16 line requests per color back to back), the
-block draws 100.22 mW, of which 92.19 mW are the SRAMs. The activity
-comes from a simulation of that test on the final netlist without cell delays,
-so glitch power is left out. The SRAM power comes from the typical-only fakeram
-views and is an estimate.
+block draws 44.07 mW. The activity comes from a simulation of that test on the
+final netlist without cell delays, so glitch power is left out. Of it, 31.50 mW
+are a fixed 1.5 mW per SRAM, which the specification assumes for the drop and
+which sign-off adds to each macro at any activity. The rest is the block's own:
+
+========================== ============ ============
+Unit, mW at TT             Release 1.0  Release 1.1
+========================== ============ ============
+Row stores (3)             6.90         0.80
+Cluster lists (3)          8.96         0.42
+Tile maps (3)              8.96         0.44
+Lens tables (6)            17.93        0.82
+Drive tables (6)           17.94        3.64
+Logic                      4.50         3.74
+Clock tree                 3.52         2.71
+Block's own                68.72        12.57
+Fixed 1.5 mW per SRAM      31.50        31.50
+Total                      100.22       44.07
+========================== ============ ============
+
+An SRAM's own figure is the energy that its fakeram view charges for each edge
+at its clock pin (2.69 pJ), at the workload's activity, with its leakage of
+0.13 mW. In release 1.0 the 18 SRAMs of 256 words were clocked in every cycle,
+so the drop was read with about 4.4 mW for each of them, well above the
+specification's 1.5 mW, and was conservative. In release 1.1 each SRAM's clock is gated, so its figure
+follows its accesses. The 1.5 mW added to each macro keeps the drop at or
+above the specification's assumption.
+
+The workload renders in only a small part of its cycles. At the rates the block
+runs at, its power follows the drive tables, which are read in every cycle in
+which the generators run. From each SRAM clock pin's open cycles in the
+workload's render burst, at 6.4 Gpix/s, priced at 2.69 pJ an edge, with the
+render SRAMs scaled by the pixel rate to 3.0 Gpix/s and the detector's SRAMs
+taken at 120 frames a second, plus sign-off's workload figures for the SRAMs'
+leakage and the logic, the estimates are:
+
+=================================== ============ ============
+Estimate, mW at TT                  3.0 Gpix/s   6.4 Gpix/s
+=================================== ============ ============
+SRAM clock pins                     8.34         17.68
+SRAM leakage and other pins         2.72         2.72
+Logic and clock tree (workload)     6.45         6.45
+Block's own                         17.51        26.85
+Fixed 1.5 mW per SRAM               31.50        31.50
+Total                               49.01        58.35
+=================================== ============ ============
+
+Every power figure is an estimate on the typical-only fakeram views. The saving
+of release 1.1 rests on the views' energy per clock edge, which they charge
+whatever the enable. A real SRAM with its enable low may draw far less when
+clocked, and then gains less from its gate. The logic figure is the workload's,
+in which the generators are idle most of the time, so it is low at full rate.
+
+The SRAM clock gates change nothing at the ports. A lockstep simulation of
+release 1.1 beside release 1.0 over all twelve testbench runs gave the same
+outputs in every cycle, the same pins at every SRAM access and the same SRAM
+contents at the end. Every gate takes ``scan_en`` as its test enable, so shift
+clocks every SRAM as before, and the hand-off views hold the gates inside the
+block's clock insertion.
 
 Reset and test
 --------------
@@ -227,15 +284,15 @@ load):
 ======================================= ============ ============ ============
 Figure                                  SS           TT           FF
 ======================================= ============ ============ ============
-``lum_ready`` clock-to-output           444.9 ps     322.0 ps     253.7 ps
-Clock-to-output of ``phase_g_data[12]`` 470.6 ps     338.6 ps     264.9 ps
-Largest setup at the north inputs       -18.8 ps     -42.6 ps     -52.7 ps
-Largest hold at the north inputs        168.0 ps     138.0 ps     122.7 ps
-Setup slack inside the block            37.7 ps      165.0 ps     229.9 ps
-Hold slack inside the block             24.2 ps      17.3 ps      11.2 ps
+``lum_ready`` clock-to-output           483.3 ps     345.7 ps     268.6 ps
+Clock-to-output of ``phase_b_data[8]``  494.5 ps     356.5 ps     278.3 ps
+Largest setup at the north inputs       -24.8 ps     -48.3 ps     -56.3 ps
+Largest hold at the north inputs        179.4 ps     149.2 ps     133.2 ps
+Setup slack inside the block            34.0 ps      159.2 ps     218.1 ps
+Hold slack inside the block             33.8 ps      22.6 ps      11.3 ps
 ======================================= ============ ============ ============
 
-``phase_g_data[12]`` is the latest output. The setup and hold figures are
+``phase_b_data[8]`` is the latest output. The setup and hold figures are
 measured at the ``clk`` pin, so the block's insertion delay makes the setup
 figures negative. The slacks are those of the run that writes each model, with
 the routed parasitics and without the driving cell.
@@ -260,7 +317,7 @@ Caveats
 
 - The SRAMs have only a typical Liberty view, which every corner reads under
   the 10% derate of the constraints. Every figure on a path through an SRAM,
-  the SRAM power and the IR drop that follows from it are estimates at every
+  the power and the IR drop that follows from it are estimates at every
   corner.
 - The platform ships no layout for its SRAMs, so the GDS holds each of them as
   an empty cell of the macro's name, which the chip's GDS merge must fill.
