@@ -156,7 +156,7 @@ simulation, the equivalence check of the synthesized and the placed netlists
 against the RTL, early sign-off of the placed design, then the clock trunk,
 routing, the ECO stage and GDS, the clock report on the layout's own
 parasitics, the scan shift simulation on the final netlist, and the hand-off
-views with their check. It took 14 min 56 s on a fresh clone of commit cd78969.
+views with their check. It took 16 min 55 s on a fresh clone of commit e07b2d4.
 
 `make signoff` rebuilds the block from the sources to the GDS, runs the whole
 sign-off, the project's own checks (the clock report on sign-off's parasitics,
