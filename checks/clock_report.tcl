@@ -7,7 +7,6 @@ set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : "build/si
 set scratch [expr {[info exists ::env(CHECKS_DIR)] ? $::env(CHECKS_DIR) : "build/checks"}]
 set parasitics_source [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "best"}]
 set hold_pattern [expr {[info exists ::env(HOLD_PATTERN)] ? $::env(HOLD_PATTERN) : "hold*"}]
-
 set platform_dir $::env(PLATFORM_DIR)
 
 # Take the limits, which may only be tightened

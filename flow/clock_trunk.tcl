@@ -287,16 +287,19 @@ proc build_clock_trunk {clock_port} {
   # Set aside the gates of single SRAM clock pins. Each stays on its pin and
   # joins the SRAM's branch beside the macro, and the pin is grouped with the
   # free registers, as an ungated pin would be.
+  set single [dict create]
+  foreach {gate pin} [sram_gates] {
+    dict set single [$gate getName] $pin
+  }
   set unit_gates {}
   set sram_gated {}
   foreach gate_pin [dict get $loads gates] {
     set gate [$gate_pin getInst]
-    set gated [clock_loads [[$gate findITerm $::env(CLOCK_GATE_OUTPUT)] getNet]]
-    if {[llength [dict get $gated gates]] > 0} {
+    if {[llength [dict get [clock_loads [[$gate findITerm $::env(CLOCK_GATE_OUTPUT)] getNet]] gates]] > 0} {
       error "clock trunk: [$gate getName] drives another clock gate"
     }
-    if {[llength [dict get $gated registers]] == 0 && [llength [dict get $gated macros]] == 1} {
-      lappend sram_gated {*}[dict get $gated macros]
+    if {[dict exists $single [$gate getName]]} {
+      lappend sram_gated [dict get $single [$gate getName]]
     } else {
       lappend unit_gates $gate_pin
     }

@@ -163,10 +163,11 @@ proc report_sram_gate_enables {stage args} {
   if {[llength $rows] == 0} {
     error "$stage: no SRAM clock gates found"
   }
+  set rows [lsort -real -index 0 $rows]
   puts "$stage: SRAM clock gate enables at SS, setup slack in ps, worst first"
-  foreach row [lsort -real -index 0 $rows] {
+  foreach row $rows {
     puts [format "  %8.1f  %-58s from %s" {*}$row]
   }
-  lassign [lindex [lsort -real -index 0 $rows] 0] worst gate_name
+  lassign [lindex $rows 0] worst gate_name
   report_checks -path_delay max {*}$args -to [get_pins $gate_name/$::env(SRAM_GATE_ENABLE)] -digits 1 -fields {slew capacitance fanout}
 }

@@ -192,6 +192,17 @@ def macro_checks(macros, widths, words, labels):
     return lines
 
 
+# Build the bench around the sources in Verilator, False if it fails
+def build_bench(out, bench, files):
+    if not shutil.which('verilator'):
+        return False
+    build = ['verilator', '--binary', '--timing', '--timescale', bench.get('timescale', '1ns/1ps'),
+             '-Wno-fatal', '-Wno-lint', '-Wno-style', '-j', '4', '--Mdir', str(out / 'obj'),
+             '--top-module', bench['top']] + files + [str(ROOT / name) for name in bench['files']]
+    with open(out / 'build.log', 'w') as log:
+        return subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode == 0
+
+
 def wrapper(header, top, labels, checks):
     ports = re.findall(r'^\s*(input|output)\s+logic\s*(\[[^\]]*\])?\s*(\w+)', header, re.M)
     parameters = re.findall(r'parameter\s+\w+\s+(\w+)\s*=', header)
@@ -365,13 +376,9 @@ def main():
         give_up('no verilator on PATH')
     say(f'building in {out} with 4 threads')
     begun = time.time()
-    build = ['verilator', '--binary', '--timing', '--timescale', bench.get('timescale', '1ns/1ps'),
-             '-Wno-fatal', '-Wno-lint', '-Wno-style', '-j', '4', '--Mdir', str(out / 'obj'),
-             '--top-module', bench['top']] + files + [str(ROOT / name) for name in bench['files']]
-    with open(out / 'build.log', 'w') as log:
-        if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            say(f'build failed, see {out / "build.log"}')
-            return 2
+    if not build_bench(out, bench, files):
+        say(f'build failed, see {out / "build.log"}')
+        return 2
     say(f'built in {time.time() - begun:.0f} s')
 
     # Run every entry from a zero start, because a random start would give

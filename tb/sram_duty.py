@@ -12,7 +12,7 @@ import time
 
 # keep tb/ free of a bytecode cache of lockstep
 sys.dont_write_bytecode = True
-from lockstep import MACRO_PORTS, ROOT, macro_list, renamed, top_header, working_tree
+from lockstep import MACRO_PORTS, ROOT, build_bench, macro_list, renamed, top_header, working_tree
 
 COLOR_NAMES = ('red', 'green', 'blue')
 FRAME_PIXELS = 512 * 256
@@ -276,12 +276,8 @@ def main():
         give_up('no verilator on PATH')
     say(f'building in {out} with 4 threads')
     begun = time.time()
-    build = ['verilator', '--binary', '--timing', '--timescale', bench.get('timescale', '1ns/1ps'),
-             '-Wno-fatal', '-Wno-lint', '-Wno-style', '-j', '4', '--Mdir', str(out / 'obj'),
-             '--top-module', bench['top']] + files + [str(ROOT / name) for name in bench['files']]
-    with open(out / 'build.log', 'w') as log:
-        if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            give_up(f'build failed, see {out / "build.log"}')
+    if not build_bench(out, bench, files):
+        give_up(f'build failed, see {out / "build.log"}')
     say(f'built in {time.time() - begun:.0f} s')
 
     # Run from a zero start, as lockstep does, so that every run counts the same edges.
