@@ -46,8 +46,12 @@ check-targets:
 # the layout whose buffers carry the hold-repair name and whose RVT cells are SLVT.
 # The copy is judged against the SLVT limit and tightened clock and hold limits,
 # with wires estimated from placement, which is quicker than extraction.
+# A copy with an unclocked spare flop must pass, and the same flop under another
+# name must fail. These two copies take the layout's own SPEF, because the
+# estimate alone misses the skew and insertion limits.
 BAD_DIR := $(CHECKS_DIR)/bad
 BAD_LIMITS := SKEW_LIMIT_PS=1 INSERTION_LIMIT_PS=1 HOLD_LIMIT_PCT=1
+PLANT = python3 checks/plant_flop.py --beside 'u_regbank.status[1]$$_DFF_P_'
 
 check-targets-bad:
 	@mkdir -p $(BAD_DIR)
@@ -64,7 +68,18 @@ check-targets-bad:
 	@for item in "clk *skew .*: FAIL" "clk *insertion delay .*: FAIL" "^hold buffers .*: FAIL" "^SLVT cells .*: FAIL"; do \
 	  grep -E "$$item" $(BAD_DIR)/doctored.rpt || { echo "check-targets-bad: no failure matching '$$item'"; exit 1; }; \
 	done
-	@echo "check-targets-bad: every broken input failed, as it must"
+	@echo "== clock reports with an unclocked spare flop, and with the same flop under another name"
+	@$(PLANT) --name spare_c99 $(FINAL_DEF) $(BAD_DIR)/spare.def
+	@$(PLANT) --name planted_c99 $(FINAL_DEF) $(BAD_DIR)/unclocked.def
+	@for copy in spare unclocked; do cp $(basename $(FINAL_DEF)).spef $(BAD_DIR)/$$copy.spef || exit 1; done
+	@{ $(call clock_report,SS,$(BAD_DIR)/spare.rpt,DEF=$(BAD_DIR)/spare.def SPEF_DIR=$(BAD_DIR)); } > /dev/null & \
+	  { $(call clock_report,SS,$(BAD_DIR)/unclocked.rpt,DEF=$(BAD_DIR)/unclocked.def SPEF_DIR=$(BAD_DIR)); } > /dev/null & \
+	  wait
+	@grep "1 spare flops left out by name" $(BAD_DIR)/spare.rpt
+	@[ "$$(cat $(BAD_DIR)/spare.rpt.status)" = 0 ] || { grep "FAIL" $(BAD_DIR)/spare.rpt; echo "check-targets-bad: the spare flop failed"; exit 1; }
+	@[ "$$(cat $(BAD_DIR)/unclocked.rpt.status)" != 0 ] || { echo "check-targets-bad: the unclocked flop passed"; exit 1; }
+	@grep "FAIL, 1 clock sinks .* planted_c99_sdfh/CLK" $(BAD_DIR)/unclocked.rpt
+	@echo "check-targets-bad: every broken input failed and the spare flop passed, as they must"
 
 # Cell models for gate-level runs, written from the slow Liberty views. The
 # clock gate has no function there, so the testbench's own model stands in.
@@ -82,10 +97,10 @@ $(CELL_MODELS): flow/config.mk
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_DIR := $(CHECKS_DIR)/scan
 
-# $(call scan_run,DIR,BROKEN_CHAIN)
+# $(call scan_run,DIR,BROKEN_CHAIN,NETLIST)
 define scan_run
 mkdir -p $(1)
-$(TCLSH) tests/scan/prepare.tcl $(SCAN_NETLIST) $(SCAN_REPORT) $(1) $(2)
+$(TCLSH) tests/scan/prepare.tcl $(or $(3),$(SCAN_NETLIST)) $(SCAN_REPORT) $(1) $(2)
 printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(1)/physical_cells.v $$(cat $(1)/netlist.f) tests/scan/scan_tb.sv > $(1)/files.f
 endef
 
@@ -98,14 +113,33 @@ scan-sim: $(CELL_MODELS)
 	@grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log
 	@echo "scan-sim: PASS"
 
-# The same run must fail with one chain broken in its middle
+# The same run must fail with one chain broken in its middle. It must pass with
+# an unclocked spare flop in the netlist, and its preparation must fail when that
+# flop has another name or when a clocked flop is on no chain.
 scan-sim-bad: $(CELL_MODELS)
 	@echo "== scan shift of $(SCAN_NETLIST) with chain 3 broken"
 	@$(call scan_run,$(SCAN_DIR)-bad,3)
 	@! $(call simulate,scan_tb,$(SCAN_DIR)-bad/files.f,$$(cat $(SCAN_DIR)-bad/plusargs),$(SCAN_DIR)-bad/sim.log) \
 	  || { echo "scan-sim-bad: a broken chain passed"; exit 1; }
 	@grep -E '^scan: chain 3,|SCAN FAIL' $(SCAN_DIR)-bad/sim.log
-	@echo "scan-sim-bad: the broken chain failed, as it must"
+	@echo "== scan shift of $(SCAN_NETLIST) with an unclocked spare flop"
+	@mkdir -p $(SCAN_DIR)-spare
+	@$(PLANT) --name spare_c99 $(SCAN_NETLIST) $(SCAN_DIR)-spare/planted.v
+	@$(call scan_run,$(SCAN_DIR)-spare,,$(SCAN_DIR)-spare/planted.v)
+	@$(call simulate,scan_tb,$(SCAN_DIR)-spare/files.f,$$(cat $(SCAN_DIR)-spare/plusargs),$(SCAN_DIR)-spare/sim.log) \
+	  || { tail -n 20 $(SCAN_DIR)-spare/sim.log; echo "scan-sim-bad: the spare flop failed"; exit 1; }
+	@grep '^SCAN PASS' $(SCAN_DIR)-spare/sim.log
+	@echo "== scan preparation with the same flop under another name"
+	@$(PLANT) --name planted_c99 $(SCAN_NETLIST) $(SCAN_DIR)-bad/unclocked.v
+	@! $(TCLSH) tests/scan/prepare.tcl $(SCAN_DIR)-bad/unclocked.v $(SCAN_REPORT) $(SCAN_DIR)-bad/unclocked > $(SCAN_DIR)-bad/unclocked.log \
+	  || { echo "scan-sim-bad: an unclocked flop on no chain passed"; exit 1; }
+	@grep -E 'scan flops in|FAIL' $(SCAN_DIR)-bad/unclocked.log
+	@echo "== scan preparation with a clocked flop on no chain"
+	@$(PLANT) --name planted_c98 --clocked $(SCAN_NETLIST) $(SCAN_DIR)-bad/unchained.v
+	@! $(TCLSH) tests/scan/prepare.tcl $(SCAN_DIR)-bad/unchained.v $(SCAN_REPORT) $(SCAN_DIR)-bad/unchained > $(SCAN_DIR)-bad/unchained.log \
+	  || { echo "scan-sim-bad: a clocked flop on no chain passed"; exit 1; }
+	@grep -E 'scan flops in|FAIL' $(SCAN_DIR)-bad/unchained.log
+	@echo "scan-sim-bad: the broken chain and the flops on no chain failed and the spare flop passed, as they must"
 
 # Check that no control output is unknown once each reset has acted, on the RTL
 # and on the synthesized netlist
@@ -182,6 +216,121 @@ POWER_TABLE ?= build/signoff/full/power/instances.tsv
 POWER_REFERENCE ?=
 SRAM_FIXED_MW ?= 1.5
 
-.PHONY: power-split
+.PHONY: power-split power-split-bad
 power-split:
 	python3 checks/power_split.py --fixed-mw $(SRAM_FIXED_MW) $(POWER_REFERENCE) this=$(POWER_TABLE)
+
+# The split must fail on a table without its total column and on a missing table
+power-split-bad:
+	@mkdir -p $(BAD_DIR)
+	@echo "== power split of a table without its total column"
+	@printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\n' > $(BAD_DIR)/power_header.tsv
+	@! python3 checks/power_split.py --fixed-mw $(SRAM_FIXED_MW) this=$(BAD_DIR)/power_header.tsv > $(BAD_DIR)/power_header.log 2>&1 \
+	  || { echo "power-split-bad: a wrong header passed"; exit 1; }
+	@grep "power split: .* header" $(BAD_DIR)/power_header.log
+	@echo "== power split of a missing table"
+	@rm -f $(BAD_DIR)/power_missing.tsv
+	@! python3 checks/power_split.py --fixed-mw $(SRAM_FIXED_MW) this=$(BAD_DIR)/power_missing.tsv > $(BAD_DIR)/power_missing.log 2>&1 \
+	  || { echo "power-split-bad: a missing table passed"; exit 1; }
+	@grep "power split: .*No such file" $(BAD_DIR)/power_missing.log
+	@echo "power-split-bad: every broken table failed, as it must"
+
+# Hand-off views of a release against those of an earlier one. Give the new
+# views' folder, and labels for the tables.
+OLD_VIEWS ?= $(VIEWS_DIR)
+NEW_VIEWS ?=
+OLD_RELEASE ?= old
+NEW_RELEASE ?= new
+VIEWS_COMPARE = python3 checks/views_compare.py
+VIEWS_COMPARE_DIR := $(CHECKS_DIR)/views_compare
+
+.PHONY: views-compare views-compare-bad
+
+views-compare:
+	@test -n "$(NEW_VIEWS)" || { echo "views-compare: give NEW_VIEWS, and OLD_VIEWS if it is not $(VIEWS_DIR)"; exit 1; }
+	@mkdir -p $(VIEWS_COMPARE_DIR)
+	$(VIEWS_COMPARE) --old-label $(OLD_RELEASE) --new-label $(NEW_RELEASE) \
+	  --report $(VIEWS_COMPARE_DIR)/$(OLD_RELEASE)_$(NEW_RELEASE).rst $(OLD_VIEWS) $(NEW_VIEWS) $(DESIGN_NAME)
+
+# The comparison must report a timing value moved by 2 ps at FF, a pin shape
+# moved in the abstract and two lines swapped in the pin order, and must fail
+# on a missing timing view and on a Liberty group that it does not read
+VIEWS_COMPARE_BAD_DIR := $(VIEWS_COMPARE_DIR)/bad
+COMPARED_VIEWS = $(DESIGN_NAME).lef $(DESIGN_NAME)_pins.csv $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner).lib)
+
+# Link every compared view of OLD_VIEWS into a new folder, leaving out some
+# $(call views_compare_copy,CASE,LEFT_OUT)
+define views_compare_copy
+rm -rf $(VIEWS_COMPARE_BAD_DIR)/$(1) && mkdir -p $(VIEWS_COMPARE_BAD_DIR)/$(1)
+for file in $(filter-out $(2),$(COMPARED_VIEWS)); do \
+  test -f $(OLD_VIEWS)/$$file || { echo "views-compare-bad: $(OLD_VIEWS)/$$file is missing"; exit 1; }; \
+  ln -s $(abspath $(OLD_VIEWS))/$$file $(VIEWS_COMPARE_BAD_DIR)/$(1)/; \
+done
+endef
+
+# Run the comparison of OLD_VIEWS with a copy, which must exit with the code given
+# $(call views_compare_run,CASE,EXIT_CODE)
+define views_compare_run
+$(VIEWS_COMPARE) --old-label original --new-label $(1) $(OLD_VIEWS) $(VIEWS_COMPARE_BAD_DIR)/$(1) $(DESIGN_NAME) \
+  > $(VIEWS_COMPARE_BAD_DIR)/$(1).log 2>&1; \
+status=$$?; [ $$status = $(2) ] || { tail -n 20 $(VIEWS_COMPARE_BAD_DIR)/$(1).log; \
+  echo "views-compare-bad: the $(1) copy exited with $$status, not $(2)"; exit 1; }
+endef
+
+views-compare-bad:
+	@echo "== a copy of $(OLD_VIEWS) with a timing value, a pin shape and two pin lines moved"
+	@$(call views_compare_copy,doctored,$(DESIGN_NAME)_FF.lib $(DESIGN_NAME).lef $(DESIGN_NAME)_pins.csv)
+	@awk '/^ *pin\("lum_ready"\)/ { pin = 1 } pin && /^ *cell_rise/ { table = 1 } \
+	  table && match($$0, /values\("-?[0-9.]+/) { \
+	    start = RSTART + 8; value = substr($$0, start, RSTART + RLENGTH - start); \
+	    $$0 = substr($$0, 1, start - 1) sprintf("%.2f", value + 2) substr($$0, RSTART + RLENGTH); pin = 0; table = 0 } \
+	  { print }' $(OLD_VIEWS)/$(DESIGN_NAME)_FF.lib > $(VIEWS_COMPARE_BAD_DIR)/doctored/$(DESIGN_NAME)_FF.lib
+	@awk '/^  PIN clk$$/ { pin = 1 } pin && /^ *RECT / { $$2 += 0.48; $$4 += 0.48; pin = 0 } { print }' \
+	  $(OLD_VIEWS)/$(DESIGN_NAME).lef > $(VIEWS_COMPARE_BAD_DIR)/doctored/$(DESIGN_NAME).lef
+	@sed '3{h;d};4G' $(OLD_VIEWS)/$(DESIGN_NAME)_pins.csv > $(VIEWS_COMPARE_BAD_DIR)/doctored/$(DESIGN_NAME)_pins.csv
+	@for file in $(DESIGN_NAME)_FF.lib $(DESIGN_NAME).lef $(DESIGN_NAME)_pins.csv; do \
+	  ! cmp -s $(OLD_VIEWS)/$$file $(VIEWS_COMPARE_BAD_DIR)/doctored/$$file || { echo "views-compare-bad: $$file was not changed"; exit 1; }; \
+	done
+	@$(call views_compare_run,doctored,0)
+	@grep -E '^FF +lum_ready +clk .* \+2\.00 ' $(VIEWS_COMPARE_BAD_DIR)/doctored.log \
+	  || { echo "views-compare-bad: the moved timing value was not reported"; exit 1; }
+	@grep -E '^PIN clk +M5 RECT moved ' $(VIEWS_COMPARE_BAD_DIR)/doctored.log \
+	  || { echo "views-compare-bad: the moved pin shape was not reported"; exit 1; }
+	@lines=$$(grep -E '^\S+ +line +[0-9]+ +[0-9]+$$' $(VIEWS_COMPARE_BAD_DIR)/doctored.log); echo "$$lines"; \
+	  [ $$(echo "$$lines" | grep -c .) = 2 ] || { echo "views-compare-bad: the swapped pin lines were not reported"; exit 1; }
+	@grep -x 'views-compare: compared every view, 4 differences' $(VIEWS_COMPARE_BAD_DIR)/doctored.log \
+	  || { echo "views-compare-bad: other differences than the three were reported"; exit 1; }
+	@echo "== a copy of $(OLD_VIEWS) without the TT timing view"
+	@$(call views_compare_copy,missing,$(DESIGN_NAME)_TT.lib)
+	@$(call views_compare_run,missing,1)
+	@grep 'cannot read missing Liberty TT: .* is missing' $(VIEWS_COMPARE_BAD_DIR)/missing.log
+	@echo "== a copy of $(OLD_VIEWS) with a power table in the SS timing view"
+	@$(call views_compare_copy,unread,$(DESIGN_NAME)_SS.lib)
+	@awk '{ print } /^ *pin\("clk"\) *\{/ { print "      internal_power() {"; print "      }" }' \
+	  $(OLD_VIEWS)/$(DESIGN_NAME)_SS.lib > $(VIEWS_COMPARE_BAD_DIR)/unread/$(DESIGN_NAME)_SS.lib
+	@$(call views_compare_run,unread,1)
+	@grep 'cannot read unread Liberty SS: .*internal_power in pin clk is not compared' $(VIEWS_COMPARE_BAD_DIR)/unread.log
+	@echo "views-compare-bad: every changed view was reported and every unreadable one failed, as they must"
+
+# The floorplan and scan check leaves out an unclocked spare flop by name, and
+# fails on the same flop under another name and on a clocked flop on no chain
+.PHONY: check-floorplan-spare
+
+check-floorplan-spare: $(LAYOUT_DIR)/placed.odb
+	@mkdir -p $(BAD_DIR)
+	@echo "check: an unclocked spare flop beside the register bank"
+	@$(PLANT) --name spare_c99 $(LAYOUT_DIR)/placed.def $(BAD_DIR)/placed_spare.def
+	@FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(BAD_DIR)/placed_spare.def $(CHECK_RUN) > $(BAD_DIR)/placed_spare.log 2>&1 \
+	  || { grep "check: FAIL" $(BAD_DIR)/placed_spare.log; echo "check: a spare flop failed"; exit 1; }
+	@grep "check: 1 spare flops left out by name" $(BAD_DIR)/placed_spare.log
+	@echo "check: the same flop under another name"
+	@$(PLANT) --name planted_c99 $(LAYOUT_DIR)/placed.def $(BAD_DIR)/placed_unclocked.def
+	@! FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(BAD_DIR)/placed_unclocked.def $(CHECK_RUN) > $(BAD_DIR)/placed_unclocked.log 2>&1 \
+	  || { echo "check: an unclocked flop on no chain passed"; exit 1; }
+	@grep "check: FAIL scan chains: planted_c99_sdfh is on no chain" $(BAD_DIR)/placed_unclocked.log
+	@echo "check: a clocked flop on no chain"
+	@$(PLANT) --name planted_c98 --clocked $(LAYOUT_DIR)/placed.def $(BAD_DIR)/placed_unchained.def
+	@! FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(BAD_DIR)/placed_unchained.def $(CHECK_RUN) > $(BAD_DIR)/placed_unchained.log 2>&1 \
+	  || { echo "check: a clocked flop on no chain passed"; exit 1; }
+	@grep "check: FAIL scan chains: planted_c98_sdfh is on no chain" $(BAD_DIR)/placed_unchained.log
+	@echo "check: the spare flop passed and both broken inputs failed, as they must"

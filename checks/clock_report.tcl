@@ -181,9 +181,18 @@ proc sink_group {name clock} {
 
 # Collect the flops and latches, then the macros' clock pins
 set sinks {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
-  dict set sinks [get_full_name $pin] $pin
+  set name [get_full_name $pin]
+
+  # Leave out spare cells, which are tied off and unclocked until a metal change uses them
+  if {[string match spare_* [lindex [split $name /] 0]]} {
+    incr spares
+    continue
+  }
+  dict set sinks $name $pin
 }
+puts "clock report: $spares spare flops left out by name"
 set macro_latency {}
 set sink_latency {}
 foreach inst [$block getInsts] {

@@ -537,8 +537,15 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
 # Every flop but the synchronizers is on a chain
 set missing 0
 set total 0
+set spares 0
 foreach inst [$block getInsts] {
   if {![sequential $inst]} {
+    continue
+  }
+
+  # Leave out spare cells, which are tied off and unclocked until a metal change uses them
+  if {[string match spare_* [clean $inst]]} {
+    incr spares
     continue
   }
   set excluded 0
@@ -558,6 +565,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "check: $spares spare flops left out by name"
 if {$missing > 0} {
   lappend wrong "$missing of $total flops are on no chain"
 }

@@ -8,6 +8,7 @@ import sys
 
 HEADER = ['instance', 'cell', 'internal_w', 'switching_w', 'leakage_w', 'total_w']
 UNITS = ['row stores', 'cluster lists', 'tile maps', 'lens tables', 'drive tables', 'logic', 'clock tree']
+SPARE_UNIT = 'spare cells'
 MACRO_UNITS = [
     (r'\.u_row_store\.u_ram$', 'row stores'),
     (r'\.u_cluster_list\.u_ram$', 'cluster lists'),
@@ -23,15 +24,18 @@ def unit_of(name, cell):
             if re.search(pattern, name):
                 return unit
         raise ValueError(f'macro {name} ({cell}) belongs to no known memory')
+    if name.startswith('spare_'):
+        return SPARE_UNIT
     if cell.startswith('ICG') or name.startswith('clk'):
         return 'clock tree'
     return 'logic'
 
 
 def read_split(path):
-    split = dict.fromkeys(UNITS, 0.0)
+    split = dict.fromkeys(UNITS + [SPARE_UNIT], 0.0)
     macros = 0
     sram_gates = 0.0
+    spare = {'leakage': 0.0, 'switching': 0.0}
     with open(path, newline='') as handle:
         reader = csv.reader(handle, delimiter='\t')
         header = next(reader, None)
@@ -44,6 +48,9 @@ def read_split(path):
             total = float(row[5])
             unit = unit_of(name, row[1])
             split[unit] += total
+            if unit == SPARE_UNIT:
+                spare['leakage'] += float(row[4])
+                spare['switching'] += float(row[3])
             if row[1].startswith('fake'):
                 macros += 1
             if row[1].startswith('ICG') and re.search(r'\.(u_gate|u_gate_read|u_gate_write)\.u_icg$', name) \
@@ -51,7 +58,7 @@ def read_split(path):
                 sram_gates += total
     if macros == 0:
         raise ValueError(f'{path}: no SRAM macros')
-    return split, macros, sram_gates
+    return split, macros, sram_gates, spare
 
 
 def main():
@@ -72,17 +79,24 @@ def main():
         except (OSError, ValueError) as error:
             sys.exit(f'power split: {error}')
 
-    width = max(len(label) for label, *_ in columns) + 2
-    print(f'{"unit, mW at TT":<28}' + ''.join(f'{label:>{max(width, 10)}}' for label, *_ in columns))
+    width = max(max(len(label) for label, *_ in columns) + 2, 10)
+
+    def line(label, values, decimals=2):
+        print(f'{label:<28}' + ''.join(f'{value:>{width}.{decimals}f}' for value in values))
+
+    print(f'{"unit, mW at TT":<28}' + ''.join(f'{label:>{width}}' for label, *_ in columns))
     for unit in UNITS:
-        print(f'{unit:<28}' + ''.join(f'{split[unit] * 1e3:>{max(width, 10)}.2f}' for _, split, _, _ in columns))
-    print(f'{"  of it SRAM clock gates":<28}' + ''.join(f'{gates * 1e3:>{max(width, 10)}.2f}' for *_, gates in columns))
-    print(f'{"design share":<28}' + ''.join(f'{sum(split.values()) * 1e3:>{max(width, 10)}.2f}'
-                                            for _, split, _, _ in columns))
-    print(f'{"fixed SRAM power":<28}' + ''.join(f'{macros * args.fixed_mw:>{max(width, 10)}.2f}'
-                                                for _, _, macros, _ in columns))
-    print(f'{"total":<28}' + ''.join(f'{sum(split.values()) * 1e3 + macros * args.fixed_mw:>{max(width, 10)}.2f}'
-                                     for _, split, macros, _ in columns))
+        line(unit, [split[unit] * 1e3 for _, split, *_ in columns])
+    line('  of it SRAM clock gates', [gates * 1e3 for _, _, _, gates, _ in columns])
+
+    # Print the spare cells to the nanowatt, since they only leak
+    line(SPARE_UNIT, [split[SPARE_UNIT] * 1e3 for _, split, *_ in columns], 6)
+    line('  of it leakage', [spare['leakage'] * 1e3 for *_, spare in columns], 6)
+    line('  of it switching', [spare['switching'] * 1e3 for *_, spare in columns], 6)
+
+    line('design share', [sum(split.values()) * 1e3 for _, split, *_ in columns])
+    line('fixed SRAM power', [macros * args.fixed_mw for _, _, macros, *_ in columns])
+    line('total', [sum(split.values()) * 1e3 + macros * args.fixed_mw for _, split, macros, *_ in columns])
     return 0
 
 

@@ -37,7 +37,17 @@ if {[dict size $chains] == 0} {
 set handle [open $netlist]
 set text [read $handle]
 close $handle
-set scan_flops [regexp -all {\n\s*SDF[A-Za-z0-9_]+\s} $text]
+set scan_flops 0
+set spare_flops 0
+foreach {-> name} [regexp -all -inline {\n\s*SDF[A-Za-z0-9_]+\s+\\?(\S+)} $text] {
+  # Leave out spare cells, which are tied off and unclocked until a metal change uses them
+  if {[string match spare_* $name]} {
+    incr spare_flops
+  } else {
+    incr scan_flops
+  }
+}
+puts "scan: $spare_flops spare flops left out by name"
 set listed 0
 set plusargs {}
 dict for {chain fields} $chains {
