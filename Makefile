@@ -30,11 +30,12 @@ include flow/flow.mk
 include flow/back.mk
 include flow/views.mk
 include checks/checks.mk
+include eco/eco.mk
 
 .PHONY: help synth synth-g3 eq eq-synth eq-placed early bench ci signoff
 
 help:
-	@echo "targets: synth synth-g3 eq eq-synth eq-placed early bench ci signoff views views-check, and those of the layout flow"
+	@echo "targets: synth synth-g3 eq eq-synth eq-placed early bench ci signoff views views-check, those of the layout flow, and base-check eco-src eco-synth eco-layout eco-gds eco-views eco-bench eco-lockstep eco-checks eco-picture eco-signoff for release 1.2"
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -71,6 +72,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) check-floorplan-spare
 	$(MAKE) scan-sim FINAL_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) xprop-sim
 	$(MAKE) eq
@@ -80,13 +82,18 @@ ci:
 	$(MAKE) scan-sim
 	$(MAKE) views
 	$(MAKE) views-check
+	$(MAKE) base-check
+	$(MAKE) eco-ci
 	@echo "== ci passed"
 
-# Whole sign-off from the sources to the GDS, the project's own checks, the
-# hand-off views and the release bars. The release bars compare the figures
+# Whole sign-off of release 1.1 from the sources to the GDS, which must rebuild
+# to its recorded checksum, with the project's own checks and the hand-off
+# views; then the ECO of release 1.2 on that layout, with its own sign-off,
+# checks and views and the release bars. The release bars compare the figures
 # with runs/signoff.csv, which a run of record has just rewritten.
 signoff:
 	$(MAKE) gds
+	$(MAKE) base-check
 	@echo "== whole sign-off run"
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) check-floorplan
@@ -98,6 +105,5 @@ signoff:
 	$(MAKE) views
 	$(MAKE) views-check
 	$(MAKE) views-check-bad
-	@echo "== release bars"
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)/release
-	@echo "== sign-off, release bars, own checks and hand-off views passed"
+	$(MAKE) eco-signoff
+	@echo "== sign-off of release 1.1 and of the ECO, the ECO's release bars, own checks and hand-off views passed"
