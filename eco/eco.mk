@@ -110,7 +110,10 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/gds.py
 ECO_LAYOUT_FILES = $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.spef $(ECO_LAYOUT)/final.gds
 ECO_AS_BUILT = LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS_DIR) $(foreach file,$(ECO_LAYOUT_FILES),-o $(file))
 
+# The layout's files are given as old, so that make does not try to rebuild
+# them with the base flow's rules, and the views are built anew every time.
 eco-views: $(ECO_LAYOUT)/final.gds
+	rm -rf $(ECO_VIEWS_DIR)
 	$(MAKE) views views-check views-check-bad $(ECO_AS_BUILT)
 	$(MAKE) views
 	$(MAKE) views-compare OLD_VIEWS=$(VIEWS_DIR) NEW_VIEWS=$(ECO_VIEWS_DIR) OLD_RELEASE=1.1 NEW_RELEASE=1.2

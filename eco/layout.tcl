@@ -440,6 +440,72 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Take the new flop's clock from the leaf of status[1:0]'s stage whose sinks
+# lie nearest to where the flop was placed, so that its branch adds the least
+# wire to a leaf. Every leaf of the stage is two buffers below the stage.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "eco: net [$net getName] has no driver"
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "eco: cell [$inst getName] has no input"
+}
+
+proc driven_nets {net} {
+  set nets {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne "NULL"} {
+      set inst [$iterm getInst]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set clock_pin [$status_2 findITerm CLK]
+set first_leaf [$clock_pin getNet]
+set stage_net [input_net [net_driver [input_net [net_driver $first_leaf]]]]
+set flop_point [$clock_pin getAvgXY]
+set best_leaf $first_leaf
+set best_distance 1e12
+foreach branch [driven_nets $stage_net] {
+  foreach leaf [driven_nets $branch] {
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $status_2} {
+        continue
+      }
+      set point [$iterm getAvgXY]
+      set distance [expr {abs([lindex $point 1] - [lindex $flop_point 1]) + abs([lindex $point 2] - [lindex $flop_point 2])}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_leaf $leaf
+      }
+    }
+  }
+}
+if {$best_leaf ne $first_leaf} {
+  $clock_pin disconnect
+  $clock_pin connect $best_leaf
+  dict unset touched_nets [$first_leaf getName]
+  dict set touched_nets [$best_leaf getName] $best_leaf
+}
+puts [format "eco: status\[2\] clocked from %s, %.1f um from its nearest sink, under the stage net %s" \
+  [$best_leaf getName] [um [expr {int($best_distance)}]] [$stage_net getName]]
+
 # Measure how far each register lies from its nearest cluster
 set cluster_points {}
 for {set index 0} {$index < $cluster} {incr index} {
