@@ -128,20 +128,25 @@ eco-bench: $(ECO_DIR)/design.json
 ECO_LOCKSTEP = python3 $(ECO_SRC)/tb/lockstep.py --base . --jobs 4
 ECO_PLANTS = status-bit1 replaced
 
-.PHONY: $(addprefix eco-lockstep-bad-,$(ECO_PLANTS))
+ECO_PLANT_TARGETS := $(addprefix eco-lockstep-bad-,$(ECO_PLANTS))
+.PHONY: $(ECO_PLANT_TARGETS)
 
 eco-lockstep: $(ECO_DIR)/design.json
 	$(ECO_LOCKSTEP) --out $(ECO_DIR)/lockstep/clean
 
-eco-lockstep-bad: $(addprefix eco-lockstep-bad-,$(ECO_PLANTS))
+eco-lockstep-bad: $(ECO_PLANT_TARGETS)
 	@echo "eco-lockstep-bad: every planted difference failed, as it must"
 
-eco-lockstep-bad-%: $(ECO_DIR)/design.json
+# A static pattern, because make finds no pattern rule for a phony target
+$(ECO_PLANT_TARGETS): eco-lockstep-bad-%: $(ECO_DIR)/design.json
 	@echo "== lockstep with a planted difference: $*"
-	@if $(ECO_LOCKSTEP) --plant $* --out $(ECO_DIR)/lockstep/$* > $(ECO_DIR)/lockstep_$*.log 2>&1; then \
-	  echo "eco-lockstep-bad: the planted $* difference passed"; exit 1; \
+	@$(ECO_LOCKSTEP) --plant $* --out $(ECO_DIR)/lockstep/$* > $(ECO_DIR)/lockstep_$*.log 2>&1; status=$$?; \
+	if [ $$status != 1 ]; then \
+	  tail -n 5 $(ECO_DIR)/lockstep_$*.log; \
+	  echo "eco-lockstep-bad: the planted $* difference gave exit $$status, not 1 for a difference"; exit 1; \
 	fi
-	@grep -E '^LOCKSTEP|lockstep: .*(FAIL|differ)' $(ECO_DIR)/lockstep_$*.log | head -3
+	@grep -E '^lockstep: [0-9]+ runs, .* [1-9][0-9]* output, .*FAIL$$' $(ECO_DIR)/lockstep_$*.log \
+	  || { echo "eco-lockstep-bad: the planted $* difference left no output difference"; exit 1; }
 
 # The project's own checks on the patched layout
 ECO_CHECK_SETTINGS = LAYOUT_DIR=$(ECO_LAYOUT) CHECKS_DIR=$(ECO_CHECKS_DIR) SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics \
