@@ -6,7 +6,9 @@ working concrete cases through it. Each fault below was shown with a failing
 case. The plan, and with it the specification and the interface document, was
 changed as the table says, and no requirement was eased. A second reading of the
 plan added DR-15 to DR-19, and the plan of release 1.1, which gates the SRAM
-clocks for power, added DR-20 to DR-24. The last column names the testbench
+clocks for power, added DR-20 to DR-24. The plan of release 1.2, an ECO on
+release 1.1's layout, added DR-25 to DR-30, and its first layouts showed DR-31
+and DR-32. The last column names the testbench
 run, the flow step or the run that covers the row; the testbench's own guide
 lists what each run checks.
 
@@ -139,3 +141,43 @@ lists what each run checks.
      - high
      - The lockstep against release 1.0 compares every SRAM pin at every access and every array at the end, and fails on any access behind a closed gate.
      - ``tb/lockstep.py --release 35b8f8d`` and its planted fault (``--gate-fault``)
+   * - DR-25
+     - The new ``STATUS`` flop hung on the nearest clock leaf, which in the register bank is the bank's gated clock, misses every loss between accesses, and equivalence finds an enable that the RTL lacks. Beside a detector it would take the detector's gated clock, which is stopped when firmware clears the bit.
+     - high
+     - The bit is a register on an ungated ``clk`` leaf of the stage that clocks ``status[1:0]``, with the seven clock cells of every flop.
+     - release 1.2 run: bench ``full_list`` on the RTL and gate-level runs on both netlists, equiv, and the clock report's cell count to every flop
+   * - DR-26
+     - A new ``clk`` flop stitched by distance into chain 7 among the 117 ``reg_clk`` flops behind the lockup latch fails the scan check and has about -140 ps of shift hold at FF.
+     - high
+     - The flop follows ``status[1]`` in the core-clock chain 4, and the ECO rewrites the scan report.
+     - release 1.2 run: floorplan and scan check, scan shift simulation, sign-off's shift mode at FF
+   * - DR-27
+     - Spare flops with tied clocks and no chain fail the project's clock report (a sink without a clock), the scan check (a flop on no chain) and the scan shift preparation (a flop that is in no chain).
+     - medium
+     - Each of the three leaves out ``spare_*`` by name, prints how many it left out, and fails on the same flop under another name.
+     - ``make check-targets-bad``, ``make check-floorplan-spare``, ``make scan-sim-bad``
+   * - DR-28
+     - A lockstep run in which the bench judges the base copy fails every new check whatever the mask, and a mask on the read cycle alone misses ``reg_rdata``, which holds the value until the next acknowledge.
+     - medium
+     - The bench judges the patched copy, and the mask covers ``reg_rdata[2]`` from a STATUS read's acknowledge to the next one.
+     - ``make eco-lockstep`` and ``make eco-lockstep-bad`` (a planted difference in bit 1 of the STATUS read, and in a REPLACED read)
+   * - DR-29
+     - ``REPLACED`` and ``DROPPED`` cannot reach 0xFFFF in a legal frame (at most 257 events against 255 kept of 512 cells), so a bit set from the counts or from saturation cannot be tested from the ports on the netlists.
+     - medium
+     - The interface gives the bound, and the bit is set from the replace and drop decisions.
+     - bench ``full_list`` (each color losing cells in turn, a clear with the counts still held, a full list without loss, a clear in the cycle of a drop) on the RTL and both netlists
+   * - DR-30
+     - A plan that edits ``rtl/`` and ``tb/`` in place and takes the ECO's start from git history makes ``make`` build a layout that is never released, and a clone without history cannot build the start.
+     - high
+     - The base stays at release 1.1 and ``make`` rebuilds it to its checksum. The change is a patch in ``eco/``, and the ECO has its own sign-off configuration with a ``[frozen]`` table.
+     - release 1.2 run (``make signoff`` from a clean checkout), frozen check
+   * - DR-31
+     - Routed in the patched layout, the new nets made the router move the wires of 14 other nets beside them, against the rule that only new and touched nets are routed.
+     - medium
+     - The new nets are routed in a session in which every other net's wires are obstructions, spliced back into the patched layout, and checked there. New cells keep off the rows under other nets' M2 wires.
+     - frozen check's ``nets_rerouted`` against the ECO's list of routed nets; the ECO's rule check of the spliced layout
+   * - DR-32
+     - Hung on the leaf of ``status[1:0]`` but placed 12 um away, the new flop's branch slowed that leaf by about 6 ps at SS, and with it the input registers of ``lum_data[28..35]``, whose arcs in the timing views moved by 2 to 6 ps.
+     - medium
+     - The flop takes the leaf of the same stage whose registers lie nearest to it. No port's arc moves by more than 1 ps.
+     - views comparison of release 1.2 against release 1.1 (``make views-compare``)

@@ -7,18 +7,21 @@ edge and the modulator drive block on its south edge, and it runs from one
 supply. This guide gives what you need to place the block, connect it, time it,
 power it and test it. The behaviour at the ports is in the interface document.
 
-Every figure on this page comes from the release run of release 1.1 (the run
-record "Release 1.1 run"), on the layout that ``make signoff`` builds from the
-release commit, unless the text names another source. Release 1.1 differs from
-release 1.0 only inside the block, by its clock gates: its ports, pins, outline
-and behavior at the ports are those of release 1.0.
+Every figure on this page comes from the release run of release 1.2 (the run
+record "Release 1.2 run"), on the layout that ``make signoff`` builds from the
+release commit, unless the text names another source. Release 1.2 is release
+1.1's layout with an ECO that adds ``STATUS`` bit 2 and spare cells, and
+`Changes from release 1.1`_ lists what that changed for you. Release 1.1
+differed from release 1.0 only inside the block, by its clock gates. The ports,
+pins and outline are those of release 1.0, and the behavior at the ports is
+release 1.0's but for ``STATUS`` bit 2.
 
 Outline and pins
 ----------------
 
 The outline is fixed. The die is 433.728 x 111.780 um and the core
 429.408 x 107.460 um, inside a margin of 2.16 um on every side. The core holds
-21 SRAM macros, upright between y = 11 and 99 um, and 7,043 um2 of standard
+21 SRAM macros, upright between y = 11 and 99 um, and 7,035 um2 of standard
 cells, which fill 54% of it.
 
 Every signal pin lies on the die edge, 0.024 um wide and 0.6 um deep, on a
@@ -87,13 +90,13 @@ The mean arrivals that the constraints use are these:
 ======================= ============ ============ ============
 Mean clock arrival      SS           TT           FF
 ======================= ============ ============ ============
-``clk`` registers       285.3 ps     217.5 ps     180.0 ps
+``clk`` registers       285.5 ps     217.7 ps     180.1 ps
 ``reg_clk`` registers   77.9 ps      56.0 ps      44.5 ps
 ======================= ============ ============ ============
 
 Beyond that requirement the block keeps hold margin at FF, after 8 ps of hold
-uncertainty and 5% OCV: 11.9 ps on the register port (``reg_wdata[2]``), 20.9 ps
-on the south inputs (``phase_g_ready``) and 18.3 ps on the north inputs
+uncertainty and 5% OCV: 11.9 ps on the register port (``reg_wdata[2]``), 20.2 ps
+on the south inputs (``phase_g_ready``) and 17.6 ps on the north inputs
 (``lum_data[0]``), on sign-off's parasitics. The ECO stage gives every endpoint
 inside the block at least 12 ps of hold at FF, so that a flat timing run of the
 chip, which can read a few ps less than the block alone, still closes.
@@ -105,16 +108,16 @@ the registers at the smallest input slew:
 =================== ===================== ===================== =====================
 Clock pin           SS                    TT                    FF
 =================== ===================== ===================== =====================
-``clk``             241.8 to 288.2 ps     182.2 to 219.6 ps     145.3 to 182.1 ps
+``clk``             242.5 to 288.4 ps     182.3 to 219.7 ps     145.4 to 182.2 ps
 ``reg_clk``         53.0 to 60.3 ps       40.6 to 46.2 ps       33.6 to 38.2 ps
 =================== ===================== ===================== =====================
 
 The model leaves out the driving cell of the clock port and the OCV derate,
 which your own tree and your timing setup supply. The project's clock report
-gives, on sign-off's parasitics with the derate, late arrivals of 286.0 to
-318.5 ps at SS, 214.1 to 241.5 ps at TT and 170.6 to 199.9 ps at FF for the
+gives, on sign-off's parasitics with the derate, late arrivals of 286.8 to
+318.8 ps at SS, 214.3 to 241.6 ps at TT and 170.7 to 200.0 ps at FF for the
 flops and SRAM clock pins of ``clk``. Within each SRAM group (the macros and
-the flops around them) the arrivals spread by 29.6 ps at most.
+the flops around them) the arrivals spread by 29.3 ps at most.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous. Each is asserted without a clock
 and released through its own two-stage synchronizer, so they need no timing
@@ -153,25 +156,29 @@ chip's own drop from the bumps down to the M9 straps on top of it.
 
 On the testbench's workload test at TT (one frame of the workload case
 through all three colors, then 16 line requests per color back to back), the
-block draws 44.07 mW. The activity comes from a simulation of that test on the
+block draws 44.07 mW, as release 1.1 did. The activity comes from a simulation of that test on the
 final netlist without cell delays, so glitch power is left out. Of it, 31.50 mW
 are a fixed 1.5 mW per SRAM, which the specification assumes for the drop and
 which sign-off adds to each macro at any activity. The rest is the block's own:
 
-========================== ============ ============
-Unit, mW at TT             Release 1.0  Release 1.1
-========================== ============ ============
-Row stores (3)             6.90         0.80
-Cluster lists (3)          8.96         0.42
-Tile maps (3)              8.96         0.44
-Lens tables (6)            17.93        0.82
-Drive tables (6)           17.94        3.64
-Logic                      4.50         3.74
-Clock tree                 3.52         2.71
-Block's own                68.72        12.57
-Fixed 1.5 mW per SRAM      31.50        31.50
-Total                      100.22       44.07
-========================== ============ ============
+========================== ============ ============ ============
+Unit, mW at TT             Release 1.0  Release 1.1  Release 1.2
+========================== ============ ============ ============
+Row stores (3)             6.90         0.80         0.80
+Cluster lists (3)          8.96         0.42         0.42
+Tile maps (3)              8.96         0.44         0.44
+Lens tables (6)            17.93        0.82         0.82
+Drive tables (6)           17.94        3.64         3.64
+Logic                      4.50         3.74         3.74
+Clock tree                 3.52         2.71         2.71
+Spare cells                --           --           0.00005
+Block's own                68.72        12.57        12.57
+Fixed 1.5 mW per SRAM      31.50        31.50        31.50
+Total                      100.22       44.07        44.07
+========================== ============ ============ ============
+
+The 512 spare cells switch nothing, so their 0.05 uW is leakage alone. The
+change of release 1.2 adds under 0.01 mW to the logic on the workload.
 
 An SRAM's own figure is the energy that its fakeram view charges for each edge
 at its clock pin (2.69 pJ), at the workload's activity, with its leakage of
@@ -230,8 +237,8 @@ Test pin         Dir   Use
 ================ ===== ====================================================
 
 In functional use tie ``scan_en`` and ``scan_mode`` low. Every flop but the two
-reset synchronizers is scanned, 8,713 in eight chains: chain 0 holds 1,090
-flops and chains 1 to 7 hold 1,089 each. The chains are stitched by location
+reset synchronizers and the spare flops is scanned, 8,714 in eight chains:
+chains 0 and 4 hold 1,090 flops and the others 1,089 each. The chains are stitched by location
 along the strip, and chain 7 ends with the ``reg_clk`` flops of the register
 port behind one lockup latch. The layout's scan report lists every chain's
 order from ``scan_in`` to ``scan_out``. The ASAP7 scan flip-flop has only an
@@ -284,12 +291,12 @@ load):
 ======================================= ============ ============ ============
 Figure                                  SS           TT           FF
 ======================================= ============ ============ ============
-``lum_ready`` clock-to-output           483.3 ps     345.7 ps     268.6 ps
-Clock-to-output of ``phase_b_data[8]``  494.5 ps     356.5 ps     278.3 ps
-Largest setup at the north inputs       -24.8 ps     -48.3 ps     -56.3 ps
-Largest hold at the north inputs        179.4 ps     149.2 ps     133.2 ps
-Setup slack inside the block            34.0 ps      159.2 ps     218.1 ps
-Hold slack inside the block             33.8 ps      22.6 ps      11.3 ps
+``lum_ready`` clock-to-output           483.5 ps     345.9 ps     268.7 ps
+Clock-to-output of ``phase_b_data[8]``  494.7 ps     356.6 ps     278.4 ps
+Largest setup at the north inputs       -25.0 ps     -48.4 ps     -56.4 ps
+Largest hold at the north inputs        179.6 ps     149.4 ps     133.3 ps
+Setup slack inside the block            27.5 ps      159.2 ps     218.1 ps
+Hold slack inside the block             34.1 ps      22.6 ps      11.3 ps
 ======================================= ============ ============ ============
 
 ``phase_b_data[8]`` is the latest output. The setup and hold figures are
@@ -312,6 +319,69 @@ center of its shape in um from the die's lower left corner. The edges follow
 in the order north, south and west. Pins run west to east along the long edges
 and south to north along the west edge.
 
+Changes from release 1.1
+------------------------
+
+Release 1.2 is release 1.1's layout with an ECO, which adds ``STATUS`` bit 2
+(``CLUSTERS_LOST``) and 512 spare cells. Nothing changed at the ports: every
+port, its direction and width, every pin shape and the pin order are those of
+release 1.1, and the outline is the same. ``make views-compare`` compared the
+views of release 1.2 with those of release 1.1:
+
+============= ================================================= ==================================
+View          Compared                                          Release 1.2 against 1.1
+============= ================================================= ==================================
+Ports         36 ports of 243 bits, in the LEF and each Liberty equal
+LEF abstract  245 pins, 15 obstruction shapes                   equal
+Pin order     243 pins                                          equal
+Liberty SS    476 arcs, 243 pins                                one arc moved by more than 1 ps
+Liberty TT    476 arcs, 243 pins                                no arc moved by more than 1 ps
+Liberty FF    476 arcs, 243 pins                                no arc moved by more than 1 ps
+============= ================================================= ==================================
+
+The one arc is the ``minimum_period`` of ``clk`` at SS, 906.95 ps in release
+1.1 and 913.52 ps in release 1.2, because the new read path into ``x_rdata[2]``
+is now the block's longest path inside. Besides it, the cell area grew from
+24,305.9 to 24,371.6 um2 (standard cells and macros), and a few table indexes
+of the models moved in their third decimal, or had one breakpoint replaced
+(five tables in all), where the writer fits them to the slews that it sees.
+The new flop takes its clock from a leaf whose registers do not face a port,
+so no port's setup or hold arc moved.
+
+Spare cells
+-----------
+
+The block holds 32 clusters of spare cells for changes in metal alone. Each
+cluster has one cell of each of these types, 512 cells in all:
+
+================================ ======= ========================================
+Cell                             Count   Inputs tied to its cluster's
+================================ ======= ========================================
+INVx1_ASAP7_75t_R                32      tie-low
+BUFx2_ASAP7_75t_R                32      tie-low
+NAND2x1_ASAP7_75t_R              32      tie-low
+NOR2x1_ASAP7_75t_R               32      tie-high
+NAND3x1_ASAP7_75t_R              32      tie-low
+AOI21x1_ASAP7_75t_R              32      tie-low
+OAI21x1_ASAP7_75t_R              32      tie-high
+AOI22x1_ASAP7_75t_R              32      tie-low
+OAI22x1_ASAP7_75t_R              32      tie-high
+XOR2x2_ASAP7_75t_R               32      tie-low
+XNOR2x2_ASAP7_75t_R              32      tie-high
+AO22x1_ASAP7_75t_R               32      tie-low
+AO32x1_ASAP7_75t_R               32      tie-low
+SDFHx1_ASAP7_75t_R               32      tie-low (clock, data, scan input, scan enable)
+TIEHIx1_ASAP7_75t_L              32      --
+TIELOx1_ASAP7_75t_L              32      --
+================================ ======= ========================================
+
+Every register of the block lies within 28.6 um of a cluster's center. The
+cells are named ``spare_cNN_TYPE``, their outputs are open, and the spare flops
+are on no scan chain and have no clock. The picture shows the clusters in
+cyan and the cells and wires that the change added in green:
+
+.. image:: layout_eco.png
+
 Caveats
 -------
 
@@ -329,8 +399,7 @@ Caveats
   clock-to-output arc.
 - Shift mode has constraints but no timing model.
 - Sign-off's DRC deck judges 106 of the die's 528 windows in each draw. The
-  release run's draw and two more with seeds 11 and 12 found no marker beyond
-  those of stock blocks, so at most 318 windows of the release layout were
-  judged.
+  release 1.2 run drew once on the ECO's layout and found no marker beyond
+  those of stock blocks. Release 1.1's layout had that draw and two more.
 - Flat timing of the block inside the chip was not run, because the chip is
   not part of this project. The hold margins above leave room for it.

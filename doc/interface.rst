@@ -73,9 +73,9 @@ first pixel carries ``lum_sof``. Each 12-bit component belongs to one color.
 * A pixel without ``lum_sof`` that arrives when no frame is open (after reset,
   or after a complete frame) is taken and discarded, and ``DISCARDED`` is set.
 * ``lum_ready`` can also fall for a few cycles inside a frame while the
-  highlight detector catches up with a full cluster list, and for one cycle
-  after the 131,071st pixel, because a transfer is seen only one cycle after it
-  happens.
+  highlight detector catches up with a full cluster list. After the 131,071st
+  pixel it falls for one cycle, and then in every other cycle until the last
+  pixel is taken, because a transfer is seen only one cycle after it happens.
 
 Phase output
 ~~~~~~~~~~~~
@@ -165,7 +165,8 @@ Address Name             Access Bits                                            
 ======= ================ ====== ============================================================ ============
 0x000   ``ID``           RO     31:0 block identifier                                         0x4C534531
 0x001   ``CONTROL``      RW     0 ``DRIVE_LOADED``: the drive tables hold valid codes          0
-0x002   ``STATUS``       RW1C   0 ``SHORT_FRAME``, 1 ``DISCARDED``; write 1 to clear           0
+0x002   ``STATUS``       RW1C   0 ``SHORT_FRAME``, 1 ``DISCARDED``, 2 ``CLUSTERS_LOST``;        0
+                                write 1 to clear
 0x003   ``FRAMES``       RO     15:0 commits since reset, wrapping                             0
 0x004   ``DRIVE_INDEX``  RW     8:0 ``PAIR``, 18:16 ``COLORS`` (bit 16 red, 17 green, 18 blue) 0
 0x005   ``DRIVE_DATA``   WO     9:0 code of entry ``2*PAIR``, 25:16 code of entry ``2*PAIR+1`` reads 0
@@ -196,6 +197,25 @@ Offset Name             Access Bits                                             
 ====== ================ ====== ======================================================= ==========
 
 ``REPLACED`` and ``DROPPED`` saturate at 0xFFFF and clear at each ``lum_sof``.
+A frame of 512 x 256 pixels has 512 cells, and the first 255 above threshold
+fill the list, so a color takes at most 512 - 255 = 257 replacements and drops
+in a frame and neither count reaches 0xFFFF.
+
+``STATUS.CLUSTERS_LOST`` tells you that some color lost clusters since you last
+cleared it. It is set by every cell that any color replaces or drops, at the
+``clk`` edge at which ``REPLACED`` or ``DROPPED`` counts that cell, so a read
+performed at any later edge returns it. A write of 1 to bit 2 clears it, unless
+a cell is replaced or dropped at the edge at which the write is performed, and
+then the bit stays set. Once cleared, the bit stays 0 until the next
+replacement or drop, even while ``REPLACED`` or ``DROPPED`` still hold the
+counts of the frame before. Like bits 0 and 1 it is kept on the core clock
+whether or not the register port or the detectors are busy. A read and a write
+whose ``reg_req`` rise at the same time against both clocks are performed at the
+same ``clk`` edge. The read returns the values from before that edge, and the
+write takes effect at it.
+
+Release 1.2 added ``CLUSTERS_LOST``, as an ECO on the layout of release 1.1.
+Every other bit and register behaves as in release 1.1.
 ``CLUSTERS`` and ``LEVEL`` change when the detector and the solver finish a
 frame. A configuration register takes effect when it is written. To give a frame
 one configuration, write them while ``lum_ready`` is low after a frame or before

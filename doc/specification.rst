@@ -263,7 +263,8 @@ during a register access. Their gate opens in the cycle in which an access
 starts and stays open until the bank returns to idle. The handshake state, the
 acknowledge, ``STATUS`` and the memory request stay on ``clk``.
 
-All registers but the two reset synchronizers are scanned, in eight chains. The
+All registers but the two reset synchronizers and the spare flops of release
+1.2 are scanned, in eight chains. The
 register-clock registers end chain 7 behind a lockup latch. In shift mode the
 tester drives ``clk`` and ``reg_clk`` from one 10 ns source in phase.
 ``scan_mode`` holds both synchronized resets inactive.
@@ -389,3 +390,118 @@ the changed nets. Each cell adds 12 to 39 ps at FF (median 14 ps) and 27 to
 85 ps at SS (median 30 ps). Every endpoint that gets one has at least 60 ps of
 setup before it, and sign-off times setup again afterwards. The margin leaves
 the block about 12 ps of hold at FF on sign-off's parasitics.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's routed layout with one functional change and a
+field of spare cells, both made as an ECO. The RTL, the testbench, the
+constraints and the flow's scripts in the repository stay as they were at
+release 1.1, so that ``make`` still rebuilds that layout, and the build stops
+unless its final DEF has release 1.1's checksum. The change to the RTL, the
+reference model and the testbench is a patch, ``eco/clusters_lost.patch``, which
+``make eco-src`` applies to a copy. The change to the layout is a script of its
+own on the routed database. Release 1.2 is signed off with its own
+configuration, which holds the same limits and a table of what the ECO must
+keep.
+
+Lost clusters
+~~~~~~~~~~~~~
+
+``STATUS.CLUSTERS_LOST`` gathers the replacements and drops of all three colors
+into one bit that firmware can poll. Each detector flags the cycle in which it
+replaces or drops a cell, which is the cycle in which ``REPLACED`` or
+``DROPPED`` counts it: the state is ``ACT``, the cell is above threshold, the
+list is full, and the frame is neither in reset nor restarted by ``lum_sof`` in
+that cycle. The register bank ORs the three flags into bit 2 of its status
+register at the same edge, beside bits 0 and 1, with the same rule that an
+event wins over a clearing write. The register is clocked by the ungated
+``clk``, because the register bank's gated clock runs only during an access and
+a detector's gated clock stops while the detector is idle, which is when
+firmware clears the bit. The flags are taken from the decisions, not from the
+counts, so a cleared bit stays 0 while the counts of the same frame remain.
+The interface document gives the cycle in which a read sees the bit.
+
+In the netlist each detector already decodes the state and the reset and
+restart terms for its counters, so the flag is one AND3 of that decode and the
+two flags' inverted outputs. The OR, the bit's next state (the gate of
+``status[0]`` with a NOR3 for the clearing write) and the read path (a NOR3 for
+the STATUS address, an AND3 that lets a color block's read take bit 2 as before,
+and an AO31 into the read data of ``x_rdata[2]``) add eight cells and the scan
+flop ``u_regbank.status[2]``. ``eco/status_lost.tcl`` names each cell and
+connection beside the RTL line it implements.
+
+The flag of the far color crosses up to 185 um of the strip to the register
+bank as one combinational path, with no register on the way, since a new
+register must take its clock from the stage of ``status[1:0]``. Timing repair
+of the new nets alone buffered four of them. On the ECO's own extraction the
+path keeps 83.5 ps of setup at SS and the new read path into ``x_rdata[2]``
+27.5 ps. In sign-off's timing neither is the worst path, which is release
+1.1's at 30.7 ps.
+
+The new flop takes its clock from a leaf of the stage that clocks
+``status[1:0]``, the one whose registers lie nearest to it, so it has the seven
+clock cells of every flop. Its scan input follows ``status[1]`` in chain 4,
+which grows from 1,089 to 1,090 flops, and the ECO rewrites the scan report to
+match.
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+``make eco-layout`` reads release 1.1's final database and removes the fill.
+It adds the patch's cells at the middle of what each connects to, and then the
+spare clusters. The detailed placer moves only the new cells, into free sites,
+and no start cell moves or changes its type. Timing repair may touch only the
+patch's cells and nets, and the stage names each cell it adds.
+
+Only the nets of new cells and the nets that lost a pin are routed. The router
+can move the wires of other nets to make room, so the ECO routes in a separate
+session from the patched DEF, in which every other net's wires stand as
+obstructions and the net itself is taken out. The routed nets are then put
+back into the patched DEF beside the other nets, whose wiring is unchanged
+text. A net that only gained a pin keeps its wires and gains a branch. A check
+of the whole spliced layout counts the rule violations. Where any is left, the
+next round moves the new cells beside it to other sites, and routes a named net
+anew from scratch. New cells keep off the rows under other nets' M2 wires,
+since their pins and the scan flop's inner M2 shapes would meet them. The
+build ends after the first clean round, or fails after six. Finishing then
+fills every gap with the flow's own script, and fill is named by row and site,
+so only the fill in gaps that took a new cell differs.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later change be made in metal alone. A cluster holds one cell
+of each of 16 types, chosen from those that the netlist uses most:
+
+====================== ============================== ===========
+Function               Cell                           Inputs tied
+====================== ============================== ===========
+inverter               INVx1_ASAP7_75t_R              low
+buffer                 BUFx2_ASAP7_75t_R              low
+NAND2, NOR2            NAND2x1, NOR2x1 (R)            low, high
+NAND3                  NAND3x1_ASAP7_75t_R            low
+AOI21, OAI21           AOI21x1, OAI21x1 (R)           low, high
+AOI22, OAI22           AOI22x1, OAI22x1 (R)           low, high
+XOR2, XNOR2            XOR2x2, XNOR2x2 (R)            low, high
+two-input multiplexer  AO22x1_ASAP7_75t_R             low
+multiplexer with hold  AO32x1_ASAP7_75t_R             low
+scan flop              SDFHx1_ASAP7_75t_R             low
+tie-high, tie-low      TIEHIx1, TIELOx1 (L)           --
+====================== ============================== ===========
+
+The cell library has no multiplexer, and the netlist builds its multiplexers
+from AO22 and AO32, so those stand in. Every input of a spare is tied to its
+own cluster's tie cell, so that a change in metal can cut it and join it to a
+new net. Outputs are left open. A spare flop's clock, data, scan input and scan
+enable are tied low, so it is on no chain and has no clock. Every spare is named
+``spare_cNN_TYPE``. The project's clock report, floorplan and scan check and
+scan shift preparation leave out ``spare_*`` by name and print the count.
+
+Cluster centers are chosen greedily from 5 um bins that hold registers and at
+least 12 um2 of free rows. Each center is the bin that reaches the most
+registers not yet within 26 um of a center. This gives 32 clusters, 512 cells
+or about 1.1% of the design's cells, spread over the channels of all three
+slices and the top. After legalization every register lies within 28.6 um of
+a cluster's center, and the stage fails if one lies beyond 30 um. Spares switch nothing,
+so they add only leakage.

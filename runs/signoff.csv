@@ -14,3 +14,18 @@ chiniot_lse,setup_slack_ns,0.031164
 chiniot_lse,synth_cells,37424
 chiniot_lse,timed_endpoints,38832
 chiniot_lse,wire_length_um,628416
+chiniot_lse_eco,bench_line_latency_cycles,14
+chiniot_lse_eco,bench_pixel_rate_gpix,6.376
+chiniot_lse_eco,cell_area_um2,7034.76
+chiniot_lse_eco,core_area_um2,46144.2
+chiniot_lse_eco,die_area_um2,48482.1
+chiniot_lse_eco,excepted_endpoints,180
+chiniot_lse_eco,exceptions,12
+chiniot_lse_eco,hold_slack_ns,0.01185
+chiniot_lse_eco,max_delays_ns,0.941
+chiniot_lse_eco,period_ns,0.941
+chiniot_lse_eco,power_mw,44.0718
+chiniot_lse_eco,setup_slack_ns,0.030717
+chiniot_lse_eco,synth_cells,37422
+chiniot_lse_eco,timed_endpoints,38836
+chiniot_lse_eco,wire_length_um,629737
