@@ -28,8 +28,8 @@ Port                     Dir   Bits  Edge      Timed by              Use
 ``line_r_valid``         in    1     south     ``clk``               red line request valid
 ``line_r_ready``         out   1     south     ``clk``               red line request accepted
 ``line_r_index``         in    11    south     ``clk``               red modulator line, 0 to 2047
-``phase_g_*``, ``line_g_*``  as red                                  green
-``phase_b_*``, ``line_b_*``  as red                                  blue
+``*_g_*``                                                              green, as the red ports
+``*_b_*``                                                              blue, as the red ports
 ``reg_clk``              in    1     west      clock                 register-port clock, 100 MHz
 ``reg_rst_n``            in    1     west      asynchronous          register-port reset, active low
 ``reg_req``              in    1     west      ``reg_clk``           four-phase request
@@ -168,8 +168,9 @@ Address Name             Access Bits                                            
 0x002   ``STATUS``       RW1C   0 ``SHORT_FRAME``, 1 ``DISCARDED``, 2 ``CLUSTERS_LOST``;        0
                                 write 1 to clear
 0x003   ``FRAMES``       RO     15:0 commits since reset, wrapping                             0
-0x004   ``DRIVE_INDEX``  RW     8:0 ``PAIR``, 18:16 ``COLORS`` (bit 16 red, 17 green, 18 blue) 0
-0x005   ``DRIVE_DATA``   WO     9:0 code of entry ``2*PAIR``, 25:16 code of entry ``2*PAIR+1`` reads 0
+0x004   ``DRIVE_INDEX``  RW     8:0 ``PAIR``, 18:16 ``COLORS`` (16 red, 17 green, 18 blue)     0
+0x005   ``DRIVE_DATA``   WO     9:0 code of entry ``2*PAIR``, 25:16 code of entry         reads 0
+                                ``2*PAIR+1``
 0x006   ``MEM_ADDR``     RW     7:0 ``WORD``, 11:8 ``SELECT``, 13:12 ``COLOR``                  0
 0x008   ``MEM_DATA0``    RO     bits 31:0 of the word last read                               0
 0x009   ``MEM_DATA1``    RO     bits 63:32                                                    0

@@ -60,23 +60,23 @@ late or the early arrivals) per macro group, from the project's clock report on
 sign-off's parasitics of this run, in ps. SRAM clock pins include their own
 latency.
 
-======================= ======== ============ ============ ============
-Group                   Flops    SS           TT           FF
-                        (SRAMs)  ins. / skew  ins. / skew  ins. / skew
-======================= ======== ============ ============ ============
-red row store           677 (2)  313.7 / 9.2  239.2 / 7.9  198.2 / 7.8
-red list and tile map   1461 (2) 315.3 / 28.4 240.9 / 24.8 199.7 / 23.2
-red lens and drive      418 (4)  315.4 / 27.8 240.5 / 19.2 198.7 / 14.2
-green row store         677 (2)  314.1 / 24.7 240.5 / 22.1 199.7 / 20.8
-green list and tile map 1461 (2) 315.3 / 34.5 241.6 / 28.3 200.6 / 24.9
-green lens and drive    418 (4)  312.7 / 23.1 239.1 / 18.0 198.4 / 15.0
-blue row store          677 (2)  308.8 / 18.7 234.7 / 13.9 193.6 / 11.8
-blue list and tile map  1461 (2) 312.1 / 24.7 237.5 / 18.6 196.8 / 15.4
-blue lens and drive     418 (4)  308.9 / 16.9 236.8 / 11.2 197.0 / 8.0
-top level               933      310.2 / 29.7 236.8 / 24.4 196.3 / 21.3
-register port           117      82.6 / 3.4   59.8 / 2.9   47.7 / 2.9
+======================= ========= ============ ============ ============
+Group                   Flops     SS           TT           FF
+                        (SRAMs)   ins. / skew  ins. / skew  ins. / skew
+======================= ========= ============ ============ ============
+red row store           677 (2)   313.7 / 9.2  239.2 / 7.9  198.2 / 7.8
+red list and tile map   1461 (2)  315.3 / 28.4 240.9 / 24.8 199.7 / 23.2
+red lens and drive      418 (4)   315.4 / 27.8 240.5 / 19.2 198.7 / 14.2
+green row store         677 (2)   314.1 / 24.7 240.5 / 22.1 199.7 / 20.8
+green list and tile map 1461 (2)  315.3 / 34.5 241.6 / 28.3 200.6 / 24.9
+green lens and drive    418 (4)   312.7 / 23.1 239.1 / 18.0 198.4 / 15.0
+blue row store          677 (2)   308.8 / 18.7 234.7 / 13.9 193.6 / 11.8
+blue list and tile map  1461 (2)  312.1 / 24.7 237.5 / 18.6 196.8 / 15.4
+blue lens and drive     418 (4)   308.9 / 16.9 236.8 / 11.2 197.0 / 8.0
+top level               933       310.2 / 29.7 236.8 / 24.4 196.3 / 21.3
+register port           117       82.6 / 3.4   59.8 / 2.9   47.7 / 2.9
 All of ``clk``          8601 (24) 315.4 / 34.9 241.6 / 29.1 200.6 / 25.7
-======================= ======== ============ ============ ============
+======================= ========= ============ ============ ============
 
 Every one of the 8,625 sinks of ``clk`` has seven clock cells from the port and
 one to three pads. Hold buffers are 3,857 cells of 245.7 um2, 3.49% of the

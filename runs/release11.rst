@@ -148,23 +148,23 @@ late or the early arrivals) per macro group, from the project's clock report on
 sign-off's parasitics of this run, in ps. SRAM clock pins include their own
 latency.
 
-======================= ======== ============ ============ ============
-Group                   Flops    SS           TT           FF
-                        (SRAMs)  ins. / skew  ins. / skew  ins. / skew
-======================= ======== ============ ============ ============
-red row store           677 (2)  316.9 / 19.9 241.5 / 18.1 199.8 / 16.8
-red list and tile map   1461 (2) 316.7 / 29.2 241.3 / 21.8 199.4 / 20.0
-red lens and drive      418 (4)  316.7 / 20.3 241.2 / 20.3 199.8 / 20.3
-green row store         677 (2)  315.0 / 24.4 239.9 / 20.4 198.3 / 18.2
-green list and tile map 1461 (2) 315.6 / 29.6 241.2 / 27.0 199.9 / 29.3
-green lens and drive    418 (4)  314.1 / 20.9 240.3 / 22.4 199.9 / 23.5
-blue row store          677 (2)  314.6 / 20.4 240.0 / 18.3 198.9 / 16.5
-blue list and tile map  1461 (2) 318.5 / 25.7 241.2 / 20.4 198.3 / 18.0
-blue lens and drive     418 (4)  315.5 / 19.7 241.0 / 16.3 199.5 / 17.5
-top level               933      316.4 / 30.0 240.6 / 24.5 198.6 / 22.2
-register port           117      86.2 / 4.3   62.0 / 3.3   49.2 / 2.9
+======================= ========= ============ ============ ============
+Group                   Flops     SS           TT           FF
+                        (SRAMs)   ins. / skew  ins. / skew  ins. / skew
+======================= ========= ============ ============ ============
+red row store           677 (2)   316.9 / 19.9 241.5 / 18.1 199.8 / 16.8
+red list and tile map   1461 (2)  316.7 / 29.2 241.3 / 21.8 199.4 / 20.0
+red lens and drive      418 (4)   316.7 / 20.3 241.2 / 20.3 199.8 / 20.3
+green row store         677 (2)   315.0 / 24.4 239.9 / 20.4 198.3 / 18.2
+green list and tile map 1461 (2)  315.6 / 29.6 241.2 / 27.0 199.9 / 29.3
+green lens and drive    418 (4)   314.1 / 20.9 240.3 / 22.4 199.9 / 23.5
+blue row store          677 (2)   314.6 / 20.4 240.0 / 18.3 198.9 / 16.5
+blue list and tile map  1461 (2)  318.5 / 25.7 241.2 / 20.4 198.3 / 18.0
+blue lens and drive     418 (4)   315.5 / 19.7 241.0 / 16.3 199.5 / 17.5
+top level               933       316.4 / 30.0 240.6 / 24.5 198.6 / 22.2
+register port           117       86.2 / 4.3   62.0 / 3.3   49.2 / 2.9
 All of ``clk``          8601 (24) 318.5 / 32.6 241.5 / 27.4 199.9 / 29.3
-======================= ======== ============ ============ ============
+======================= ========= ============ ============ ============
 
 Every flop of ``clk`` has seven clock cells from the port and one to three pads,
 every SRAM clock pin six and none. Hold buffers are 3,093 cells named by hold
