@@ -169,7 +169,7 @@ Address Name             Access Bits                                            
                                 write 1 to clear
 0x003   ``FRAMES``       RO     15:0 commits since reset, wrapping                             0
 0x004   ``DRIVE_INDEX``  RW     8:0 ``PAIR``, 18:16 ``COLORS`` (16 red, 17 green, 18 blue)     0
-0x005   ``DRIVE_DATA``   WO     9:0 code of entry ``2*PAIR``, 25:16 code of entry         reads 0
+0x005   ``DRIVE_DATA``   WO     9:0 code of entry ``2*PAIR``, 25:16 code of entry            reads 0
                                 ``2*PAIR+1``
 0x006   ``MEM_ADDR``     RW     7:0 ``WORD``, 11:8 ``SELECT``, 13:12 ``COLOR``                  0
 0x008   ``MEM_DATA0``    RO     bits 31:0 of the word last read                               0
