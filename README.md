@@ -181,8 +181,7 @@ netlist, and the hand-off views with their check. It then checks release 1.1's
 checksum on the layout it built, applies release 1.2's patch to a copy, runs
 the ECO configuration's design and bench checks on it, and runs the lockstep
 comparison with release 1.1 and its two planted differences. It took
-22 min 4 s on a fresh clone of commit fb2c2ae, beside the last
-sign-off run of the release run.
+20 min 2 s on a fresh clone of commit 6565a38.
 
 `make signoff` rebuilds release 1.1 from the sources to the GDS, stops unless
 the final DEF has its checksum, and signs it off with the project's own checks
