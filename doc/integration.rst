@@ -251,8 +251,10 @@ capture.
 Hand-off views
 --------------
 
-The views are written from the routed database by ``make views``, into
-``build/chiniot_lse/views``. Run ``make views-check`` afterwards. It compares
+The views of release 1.2 are written from the ECO's routed database by
+``make eco-views``, into ``build/chiniot_lse_eco/views``, which also checks them
+and compares them with release 1.1's. ``make views`` writes release 1.1's into
+``build/chiniot_lse/views``, and ``make views-check`` then checks them. It compares
 the views with the layout's netlist and DEF, prints the figures below and fails
 on a missing file or section. ``make views-check-bad`` shows it failing on a
 dropped pin, a swapped corner, a cut view, a view without its clock tree paths

@@ -427,7 +427,7 @@ restart terms for its counters, so the flag is one AND3 of that decode and the
 two flags' inverted outputs. The OR, the bit's next state (the gate of
 ``status[0]`` with a NOR3 for the clearing write) and the read path (a NOR3 for
 the STATUS address, an AND3 that lets a color block's read take bit 2 as before,
-and an AO31 into the read data of ``x_rdata[2]``) add eight cells and the scan
+and an AO31 into the read data of ``x_rdata[2]``) add seven cells and the scan
 flop ``u_regbank.status[2]``. ``eco/status_lost.tcl`` names each cell and
 connection beside the RTL line it implements.
 
