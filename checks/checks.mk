@@ -46,9 +46,10 @@ check-targets:
 # the layout whose buffers carry the hold-repair name and whose RVT cells are SLVT.
 # The copy is judged against the SLVT limit and tightened clock and hold limits,
 # with wires estimated from placement, which is quicker than extraction.
-# A copy with an unclocked spare flop must pass, and the same flop under another
-# name must fail. These two copies take the layout's own SPEF, because the
-# estimate alone misses the skew and insertion limits.
+# A copy with an unused spare flop, unclocked, must pass. The same flop under
+# another name must fail, and so must a used spare flop without its clock. These
+# copies take the layout's own SPEF, because the estimate alone misses the skew
+# and insertion limits.
 BAD_DIR := $(CHECKS_DIR)/bad
 BAD_LIMITS := SKEW_LIMIT_PS=1 INSERTION_LIMIT_PS=1 HOLD_LIMIT_PCT=1
 PLANT = python3 checks/plant_flop.py --beside 'u_regbank.status[1]$$_DFF_P_'
@@ -68,18 +69,25 @@ check-targets-bad:
 	@for item in "clk *skew .*: FAIL" "clk *insertion delay .*: FAIL" "^hold buffers .*: FAIL" "^SLVT cells .*: FAIL"; do \
 	  grep -E "$$item" $(BAD_DIR)/doctored.rpt || { echo "check-targets-bad: no failure matching '$$item'"; exit 1; }; \
 	done
-	@echo "== clock reports with an unclocked spare flop, and with the same flop under another name"
+	@echo "== clock reports with an unused spare flop, the same flop under another name, and a used spare flop without its clock"
 	@$(PLANT) --name spare_c99 $(FINAL_DEF) $(BAD_DIR)/spare.def
 	@$(PLANT) --name planted_c99 $(FINAL_DEF) $(BAD_DIR)/unclocked.def
-	@for copy in spare unclocked; do cp $(basename $(FINAL_DEF)).spef $(BAD_DIR)/$$copy.spef || exit 1; done
+	@$(PLANT) --name spare_c99 --used $(FINAL_DEF) $(BAD_DIR)/used.def
+	@for copy in spare unclocked used; do cp $(basename $(FINAL_DEF)).spef $(BAD_DIR)/$$copy.spef || exit 1; done
 	@{ $(call clock_report,SS,$(BAD_DIR)/spare.rpt,DEF=$(BAD_DIR)/spare.def SPEF_DIR=$(BAD_DIR)); } > /dev/null & \
 	  { $(call clock_report,SS,$(BAD_DIR)/unclocked.rpt,DEF=$(BAD_DIR)/unclocked.def SPEF_DIR=$(BAD_DIR)); } > /dev/null & \
+	  { $(call clock_report,SS,$(BAD_DIR)/used.rpt,DEF=$(BAD_DIR)/used.def SPEF_DIR=$(BAD_DIR)); } > /dev/null & \
 	  wait
-	@grep "1 spare flops left out by name" $(BAD_DIR)/spare.rpt
-	@[ "$$(cat $(BAD_DIR)/spare.rpt.status)" = 0 ] || { grep "FAIL" $(BAD_DIR)/spare.rpt; echo "check-targets-bad: the spare flop failed"; exit 1; }
+	@grep "spare flops [0-9]* used, [1-9][0-9]* unused and left out" $(BAD_DIR)/spare.rpt
+	@! grep "used spare flops .*spare_c99_sdfh" $(BAD_DIR)/spare.rpt || { echo "check-targets-bad: the unused spare flop counted as used"; exit 1; }
+	@[ "$$(cat $(BAD_DIR)/spare.rpt.status)" = 0 ] || { grep "FAIL" $(BAD_DIR)/spare.rpt; echo "check-targets-bad: the unused spare flop failed"; exit 1; }
 	@[ "$$(cat $(BAD_DIR)/unclocked.rpt.status)" != 0 ] || { echo "check-targets-bad: the unclocked flop passed"; exit 1; }
 	@grep "FAIL, 1 clock sinks .* planted_c99_sdfh/CLK" $(BAD_DIR)/unclocked.rpt
-	@echo "check-targets-bad: every broken input failed and the spare flop passed, as they must"
+	@grep "spare flops [1-9][0-9]* used" $(BAD_DIR)/used.rpt
+	@grep "used spare flops .*spare_c99_sdfh" $(BAD_DIR)/used.rpt
+	@[ "$$(cat $(BAD_DIR)/used.rpt.status)" != 0 ] || { echo "check-targets-bad: the used spare flop without its clock passed"; exit 1; }
+	@grep "FAIL, 1 clock sinks .* spare_c99_sdfh/CLK" $(BAD_DIR)/used.rpt
+	@echo "check-targets-bad: every broken input failed and the unused spare flop passed, as they must"
 
 # Cell models for gate-level runs, written from the slow Liberty views. The
 # clock gate has no function there, so the testbench's own model stands in.
@@ -114,15 +122,16 @@ scan-sim: $(CELL_MODELS)
 	@echo "scan-sim: PASS"
 
 # The same run must fail with one chain broken in its middle. It must pass with
-# an unclocked spare flop in the netlist, and its preparation must fail when that
-# flop has another name or when a clocked flop is on no chain.
+# an unused spare flop in the netlist, and its preparation must fail when that
+# flop has another name, when a clocked flop is on no chain, and when a used
+# spare flop is on no chain.
 scan-sim-bad: $(CELL_MODELS)
 	@echo "== scan shift of $(SCAN_NETLIST) with chain 3 broken"
 	@$(call scan_run,$(SCAN_DIR)-bad,3)
 	@! $(call simulate,scan_tb,$(SCAN_DIR)-bad/files.f,$$(cat $(SCAN_DIR)-bad/plusargs),$(SCAN_DIR)-bad/sim.log) \
 	  || { echo "scan-sim-bad: a broken chain passed"; exit 1; }
 	@grep -E '^scan: chain 3,|SCAN FAIL' $(SCAN_DIR)-bad/sim.log
-	@echo "== scan shift of $(SCAN_NETLIST) with an unclocked spare flop"
+	@echo "== scan shift of $(SCAN_NETLIST) with an unused spare flop"
 	@mkdir -p $(SCAN_DIR)-spare
 	@$(PLANT) --name spare_c99 $(SCAN_NETLIST) $(SCAN_DIR)-spare/planted.v
 	@$(call scan_run,$(SCAN_DIR)-spare,,$(SCAN_DIR)-spare/planted.v)
@@ -139,7 +148,13 @@ scan-sim-bad: $(CELL_MODELS)
 	@! $(TCLSH) tests/scan/prepare.tcl $(SCAN_DIR)-bad/unchained.v $(SCAN_REPORT) $(SCAN_DIR)-bad/unchained > $(SCAN_DIR)-bad/unchained.log \
 	  || { echo "scan-sim-bad: a clocked flop on no chain passed"; exit 1; }
 	@grep -E 'scan flops in|FAIL' $(SCAN_DIR)-bad/unchained.log
-	@echo "scan-sim-bad: the broken chain and the flops on no chain failed and the spare flop passed, as they must"
+	@echo "== scan preparation with a used spare flop, clocked, on no chain"
+	@$(PLANT) --name spare_c99 --used --clocked $(SCAN_NETLIST) $(SCAN_DIR)-bad/used.v
+	@! $(TCLSH) tests/scan/prepare.tcl $(SCAN_DIR)-bad/used.v $(SCAN_REPORT) $(SCAN_DIR)-bad/used > $(SCAN_DIR)-bad/used.log \
+	  || { echo "scan-sim-bad: a used spare flop on no chain passed"; exit 1; }
+	@grep -E 'spare flops|scan flops in|FAIL' $(SCAN_DIR)-bad/used.log
+	@grep -q "scan: FAIL, spare_c99_sdfh is on no chain" $(SCAN_DIR)-bad/used.log
+	@echo "scan-sim-bad: the broken chain and the flops on no chain failed and the unused spare flop passed, as they must"
 
 # Check that no control output is unknown once each reset has acted, on the RTL
 # and on the synthesized netlist
@@ -210,30 +225,52 @@ port-hold-bad:
 	@grep "FAIL" $(BAD_DIR)/port_hold_short.rpt
 	@echo "port-hold-bad: every broken input failed, as it must"
 
-# Workload power by unit from a sign-off run's per-instance table. Add a
-# reference run with POWER_REFERENCE=LABEL=PATH, such as a rebuilt release.
+# Workload power by unit from a sign-off run's per-instance table and the
+# netlist of the same layout, which tells the used spare cells from the unused.
+# The netlist is the one that the sign-off run wrote beside its table unless
+# POWER_NETLIST names another. Add a reference run with
+# POWER_REFERENCE=LABEL=TABLE[,NETLIST], such as a rebuilt release.
 POWER_TABLE ?= build/signoff/full/power/instances.tsv
+POWER_NETLIST ?=
+comma := ,
 POWER_REFERENCE ?=
 SRAM_FIXED_MW ?= 1.5
+POWER_SPLIT = python3 checks/power_split.py --fixed-mw $(SRAM_FIXED_MW) $(foreach lef,$(SC_LEF),--lef $(lef))
 
 .PHONY: power-split power-split-bad
 power-split:
-	python3 checks/power_split.py --fixed-mw $(SRAM_FIXED_MW) $(POWER_REFERENCE) this=$(POWER_TABLE)
+	$(POWER_SPLIT) $(POWER_REFERENCE) this=$(POWER_TABLE)$(if $(POWER_NETLIST),$(comma)$(POWER_NETLIST))
 
-# The split must fail on a table without its total column and on a missing table
+# The split must fail on a table without its total column, on a missing table,
+# on a missing netlist and on a netlist that lacks a cell of the table
+POWER_BAD_NETLIST := $(BAD_DIR)/power_netlist.v
+
 power-split-bad:
 	@mkdir -p $(BAD_DIR)
+	@printf '%s\n' 'module chiniot_lse (clk);' ' input clk;' \
+	  ' fakeram_256x128 \g_color[0].u_slice.u_row_store.u_ram  (.clk(clk));' 'endmodule' > $(POWER_BAD_NETLIST)
 	@echo "== power split of a table without its total column"
 	@printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\n' > $(BAD_DIR)/power_header.tsv
-	@! python3 checks/power_split.py --fixed-mw $(SRAM_FIXED_MW) this=$(BAD_DIR)/power_header.tsv > $(BAD_DIR)/power_header.log 2>&1 \
+	@! $(POWER_SPLIT) this=$(BAD_DIR)/power_header.tsv,$(POWER_BAD_NETLIST) > $(BAD_DIR)/power_header.log 2>&1 \
 	  || { echo "power-split-bad: a wrong header passed"; exit 1; }
 	@grep "power split: .* header" $(BAD_DIR)/power_header.log
 	@echo "== power split of a missing table"
 	@rm -f $(BAD_DIR)/power_missing.tsv
-	@! python3 checks/power_split.py --fixed-mw $(SRAM_FIXED_MW) this=$(BAD_DIR)/power_missing.tsv > $(BAD_DIR)/power_missing.log 2>&1 \
+	@! $(POWER_SPLIT) this=$(BAD_DIR)/power_missing.tsv,$(POWER_BAD_NETLIST) > $(BAD_DIR)/power_missing.log 2>&1 \
 	  || { echo "power-split-bad: a missing table passed"; exit 1; }
-	@grep "power split: .*No such file" $(BAD_DIR)/power_missing.log
-	@echo "power-split-bad: every broken table failed, as it must"
+	@grep "power split: .*No such file.*power_missing.tsv" $(BAD_DIR)/power_missing.log
+	@echo "== power split of a table with a spare cell that its netlist lacks"
+	@printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n%s\t%s\t0.001\t0.0\t0.0\t0.001\n%s\t%s\t0.0\t0.0\t1e-10\t1e-10\n' \
+	  'g_color[0].u_slice.u_row_store.u_ram' fakeram_256x128 spare_c00_inv INVx1_ASAP7_75t_R > $(BAD_DIR)/power_spare.tsv
+	@! $(POWER_SPLIT) this=$(BAD_DIR)/power_spare.tsv,$(POWER_BAD_NETLIST) > $(BAD_DIR)/power_spare.log 2>&1 \
+	  || { echo "power-split-bad: a netlist that does not match its table passed"; exit 1; }
+	@grep "power split: .* does not match .*spare_c00_inv" $(BAD_DIR)/power_spare.log
+	@echo "== power split without a netlist"
+	@rm -f $(BAD_DIR)/power_missing.v
+	@! $(POWER_SPLIT) this=$(BAD_DIR)/power_spare.tsv,$(BAD_DIR)/power_missing.v > $(BAD_DIR)/power_no_netlist.log 2>&1 \
+	  || { echo "power-split-bad: a missing netlist passed"; exit 1; }
+	@grep "power split: .*No such file.*power_missing.v" $(BAD_DIR)/power_no_netlist.log
+	@echo "power-split-bad: every broken table and netlist failed, as they must"
 
 # Hand-off views of a release against those of an earlier one. Give the new
 # views' folder, and labels for the tables.
@@ -312,25 +349,35 @@ views-compare-bad:
 	@grep 'cannot read unread Liberty SS: .*internal_power in pin clk is not compared' $(VIEWS_COMPARE_BAD_DIR)/unread.log
 	@echo "views-compare-bad: every changed view was reported and every unreadable one failed, as they must"
 
-# The floorplan and scan check leaves out an unclocked spare flop by name, and
-# fails on the same flop under another name and on a clocked flop on no chain
+# The floorplan and scan check leaves out an unused spare flop, unclocked, and
+# fails on the same flop under another name, on a clocked flop on no chain and
+# on a used spare flop on no chain. Set SPARE_CHECK_DEF to plant them into
+# another layout, such as the final DEF of an ECO.
+SPARE_CHECK_DEF ?= $(LAYOUT_DIR)/placed.def
 .PHONY: check-floorplan-spare
 
 check-floorplan-spare: $(LAYOUT_DIR)/placed.odb
 	@mkdir -p $(BAD_DIR)
-	@echo "check: an unclocked spare flop beside the register bank"
-	@$(PLANT) --name spare_c99 $(LAYOUT_DIR)/placed.def $(BAD_DIR)/placed_spare.def
+	@echo "check: an unused spare flop, unclocked, beside the register bank"
+	@$(PLANT) --name spare_c99 $(SPARE_CHECK_DEF) $(BAD_DIR)/placed_spare.def
 	@FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(BAD_DIR)/placed_spare.def $(CHECK_RUN) > $(BAD_DIR)/placed_spare.log 2>&1 \
-	  || { grep "check: FAIL" $(BAD_DIR)/placed_spare.log; echo "check: a spare flop failed"; exit 1; }
-	@grep "check: 1 spare flops left out by name" $(BAD_DIR)/placed_spare.log
+	  || { grep "check: FAIL" $(BAD_DIR)/placed_spare.log; echo "check: an unused spare flop failed"; exit 1; }
+	@grep "check: spare cells .* [1-9][0-9]* unused and left out" $(BAD_DIR)/placed_spare.log
+	@! grep "check: used spare flops .*spare_c99_sdfh" $(BAD_DIR)/placed_spare.log || { echo "check: the unused spare flop counted as used"; exit 1; }
 	@echo "check: the same flop under another name"
-	@$(PLANT) --name planted_c99 $(LAYOUT_DIR)/placed.def $(BAD_DIR)/placed_unclocked.def
+	@$(PLANT) --name planted_c99 $(SPARE_CHECK_DEF) $(BAD_DIR)/placed_unclocked.def
 	@! FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(BAD_DIR)/placed_unclocked.def $(CHECK_RUN) > $(BAD_DIR)/placed_unclocked.log 2>&1 \
 	  || { echo "check: an unclocked flop on no chain passed"; exit 1; }
 	@grep "check: FAIL scan chains: planted_c99_sdfh is on no chain" $(BAD_DIR)/placed_unclocked.log
 	@echo "check: a clocked flop on no chain"
-	@$(PLANT) --name planted_c98 --clocked $(LAYOUT_DIR)/placed.def $(BAD_DIR)/placed_unchained.def
+	@$(PLANT) --name planted_c98 --clocked $(SPARE_CHECK_DEF) $(BAD_DIR)/placed_unchained.def
 	@! FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(BAD_DIR)/placed_unchained.def $(CHECK_RUN) > $(BAD_DIR)/placed_unchained.log 2>&1 \
 	  || { echo "check: a clocked flop on no chain passed"; exit 1; }
 	@grep "check: FAIL scan chains: planted_c98_sdfh is on no chain" $(BAD_DIR)/placed_unchained.log
-	@echo "check: the spare flop passed and both broken inputs failed, as they must"
+	@echo "check: a used spare flop, clocked, on no chain"
+	@$(PLANT) --name spare_c99 --used --clocked $(SPARE_CHECK_DEF) $(BAD_DIR)/placed_used.def
+	@! FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(BAD_DIR)/placed_used.def $(CHECK_RUN) > $(BAD_DIR)/placed_used.log 2>&1 \
+	  || { echo "check: a used spare flop on no chain passed"; exit 1; }
+	@grep "check: spare cells [1-9][0-9]* used" $(BAD_DIR)/placed_used.log
+	@grep "check: FAIL scan chains: spare_c99_sdfh is on no chain" $(BAD_DIR)/placed_used.log
+	@echo "check: the unused spare flop passed and every broken input failed, as they must"

@@ -179,20 +179,103 @@ proc sink_group {name clock} {
   return "$color list and tile map"
 }
 
-# Collect the flops and latches, then the macros' clock pins
+# Sort the spare cells into used and unused. A spare cell is unused while it
+# stays as it was sown: no output drives a pin and every input is on a spare
+# tie cell. A tie cell is unused while it ties nothing but unused spares.
+set spare_pins [dict create]
+set tie_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      lappend outputs [$iterm getNet]
+    } else {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  dict set spare_pins [$inst getName] [list $inputs $outputs]
+  if {[llength $inputs] == 0} {
+    foreach net $outputs {
+      if {$net ne "NULL"} {
+        dict set tie_nets [$net getName] 1
+      }
+    }
+  }
+}
+set unused_spares [dict create]
+dict for {name pins} $spare_pins {
+  lassign $pins inputs outputs
+  if {[llength $inputs] == 0} {
+    continue
+  }
+  set used 0
+  foreach net $outputs {
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      set used 1
+    }
+  }
+  foreach net $inputs {
+    if {$net eq "NULL" || ![dict exists $tie_nets [$net getName]]} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    dict set unused_spares $name 1
+  }
+}
+dict for {name pins} $spare_pins {
+  lassign $pins inputs outputs
+  if {[llength $inputs] > 0} {
+    continue
+  }
+  set used 0
+  foreach net $outputs {
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      set used 1
+    }
+    foreach iterm [$net getITerms] {
+      set load [[$iterm getInst] getName]
+      if {$load ne $name && ![dict exists $unused_spares $load]} {
+        set used 1
+      }
+    }
+  }
+  if {!$used} {
+    dict set unused_spares $name 1
+  }
+}
+
+# Collect the flops and latches, leaving out unused spares, then the macros' clock pins
 set sinks {}
-set spares 0
+set unused_flops 0
+set used_flops {}
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
-
-  # Leave out spare cells, which are tied off and unclocked until a metal change uses them
-  if {[string match spare_* [lindex [split $name /] 0]]} {
-    incr spares
+  set inst_name [lindex [split $name /] 0]
+  if {[dict exists $unused_spares $inst_name]} {
+    incr unused_flops
     continue
+  }
+  if {[dict exists $spare_pins $inst_name]} {
+    lappend used_flops $inst_name
   }
   dict set sinks $name $pin
 }
-puts "clock report: $spares spare flops left out by name"
+puts [format "clock report: spare cells %d used, %d unused; spare flops %d used, %d unused and left out" \
+  [expr {[dict size $spare_pins] - [dict size $unused_spares]}] [dict size $unused_spares] [llength $used_flops] $unused_flops]
+if {[llength $used_flops] > 0} {
+  puts "clock report: used spare flops [join [lsort $used_flops] { }]"
+}
 set macro_latency {}
 set sink_latency {}
 foreach inst [$block getInsts] {

@@ -534,19 +534,97 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
   lappend lengths $flops
 }
 
-# Every flop but the synchronizers is on a chain
+# Sort the spare cells into used and unused. A spare cell is unused while it
+# stays as it was sown: no output drives a pin and every input is on a spare
+# tie cell. A tie cell is unused while it ties nothing but unused spares.
+set spare_pins [dict create]
+set tie_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      lappend outputs [$iterm getNet]
+    } else {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  dict set spare_pins [$inst getName] [list $inputs $outputs]
+  if {[llength $inputs] == 0} {
+    foreach net $outputs {
+      if {$net ne "NULL"} {
+        dict set tie_nets [$net getName] 1
+      }
+    }
+  }
+}
+set unused_spares [dict create]
+dict for {name pins} $spare_pins {
+  lassign $pins inputs outputs
+  if {[llength $inputs] == 0} {
+    continue
+  }
+  set used 0
+  foreach net $outputs {
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      set used 1
+    }
+  }
+  foreach net $inputs {
+    if {$net eq "NULL" || ![dict exists $tie_nets [$net getName]]} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    dict set unused_spares $name 1
+  }
+}
+dict for {name pins} $spare_pins {
+  lassign $pins inputs outputs
+  if {[llength $inputs] > 0} {
+    continue
+  }
+  set used 0
+  foreach net $outputs {
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      set used 1
+    }
+    foreach iterm [$net getITerms] {
+      set load [[$iterm getInst] getName]
+      if {$load ne $name && ![dict exists $unused_spares $load]} {
+        set used 1
+      }
+    }
+  }
+  if {!$used} {
+    dict set unused_spares $name 1
+  }
+}
+
+# Every flop but the synchronizers and the unused spares is on a chain
 set missing 0
 set total 0
-set spares 0
+set unused_flops 0
+set used_flops {}
 foreach inst [$block getInsts] {
   if {![sequential $inst]} {
     continue
   }
-
-  # Leave out spare cells, which are tied off and unclocked until a metal change uses them
-  if {[string match spare_* [clean $inst]]} {
-    incr spares
+  if {[dict exists $unused_spares [$inst getName]]} {
+    incr unused_flops
     continue
+  }
+  if {[dict exists $spare_pins [$inst getName]]} {
+    lappend used_flops [clean $inst]
   }
   set excluded 0
   foreach pattern $synchronizers {
@@ -565,7 +643,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "check: $spares spare flops left out by name"
+puts [format "check: spare cells %d used, %d unused; spare flops %d used, %d unused and left out" \
+  [expr {[dict size $spare_pins] - [dict size $unused_spares]}] [dict size $unused_spares] [llength $used_flops] $unused_flops]
+if {[llength $used_flops] > 0} {
+  puts "check: used spare flops [join [lsort $used_flops] { }]"
+}
 if {$missing > 0} {
   lappend wrong "$missing of $total flops are on no chain"
 }
