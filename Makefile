@@ -31,11 +31,15 @@ include flow/back.mk
 include flow/views.mk
 include checks/checks.mk
 include eco/eco.mk
+include eco/metal.mk
 
-.PHONY: help synth synth-g3 eq eq-synth eq-placed early bench ci signoff
+.PHONY: help synth synth-g3 eq eq-synth eq-placed early bench ci signoff signoff-1.1 signoff-1.2
 
 help:
-	@echo "targets: synth synth-g3 eq eq-synth eq-placed early bench ci signoff views views-check, those of the layout flow, and base-check eco-src eco-synth eco-layout eco-gds eco-views eco-bench eco-lockstep eco-checks eco-picture eco-signoff for release 1.2"
+	@echo "targets: synth synth-g3 eq eq-synth eq-placed early bench ci signoff signoff-1.1 signoff-1.2 views views-check, those of the layout flow,"
+	@echo "  base-check eco-src eco-synth eco-layout eco-gds eco-views eco-bench eco-lockstep eco-checks eco-picture eco-signoff for release 1.2,"
+	@echo "  and metal-src metal-base-check metal-synth metal-leaves-plan metal-layout metal-gds metal-leaves metal-layers metal-views"
+	@echo "  metal-bench metal-lockstep metal-lockstep-bad metal-checks metal-picture metal-signoff for release 1.3"
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -65,8 +69,17 @@ bench:
 	@echo "== design, bench, coverage and mutant checks"
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/$(TOP).bench
 
-# Checks of every landing
+# Checks of every landing. Release 1.3's copy needs only its sources, so its
+# bench, coverage, mutants and lockstep run in the background from the start.
+METAL_CI_LOG := build/metal_ci.log
+METAL_CI_STATUS := build/metal_ci.status
+
 ci:
+	@mkdir -p build
+	@rm -f $(METAL_CI_STATUS)
+	$(MAKE) metal-src
+	@{ $(MAKE) metal-ci > $(METAL_CI_LOG) 2>&1; echo $$? > $(METAL_CI_STATUS); } & \
+	  echo "== release 1.3's copy: bench, coverage, mutants and lockstep started in the background, log $(METAL_CI_LOG)"
 	$(MAKE) bench
 	$(MAKE) synth
 	$(MAKE) place
@@ -84,14 +97,29 @@ ci:
 	$(MAKE) views-check
 	$(MAKE) base-check
 	$(MAKE) eco-ci
+	@echo "== waiting for release 1.3's copy"
+	@while [ ! -f $(METAL_CI_STATUS) ]; do sleep 10; done
+	@cat $(METAL_CI_LOG)
+	@[ "$$(cat $(METAL_CI_STATUS))" = 0 ] || { echo "ci: release 1.3's copy failed"; exit 1; }
 	@echo "== ci passed"
 
-# Whole sign-off of release 1.1 from the sources to the GDS, which must rebuild
-# to its recorded checksum, with the project's own checks and the hand-off
-# views; then the ECO of release 1.2 on that layout, with its own sign-off,
-# checks and views and the release bars. The release bars compare the figures
-# with runs/signoff.csv, which a run of record has just rewritten.
+# Release 1.3 from a clean checkout: release 1.1 and release 1.2 rebuilt from
+# the sources to their recorded checksums, release 1.2's workload power as the
+# reference of the power split, and release 1.3's sign-off with its own
+# checks, views and release bars. The release bars compare the figures with
+# runs/signoff.csv, which a run of record has just rewritten.
 signoff:
+	$(MAKE) gds
+	$(MAKE) base-check
+	$(MAKE) eco-gds
+	$(MAKE) metal-base-check
+	@echo "== release 1.2's workload power"
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only power --out $(ECO_SIGNOFF_DIR)
+	$(MAKE) metal-signoff
+	@echo "== release 1.3 signed off on release 1.2 and 1.1 rebuilt to their checksums"
+
+# Whole sign-off of release 1.1, with its own checks and hand-off views
+signoff-1.1:
 	$(MAKE) gds
 	$(MAKE) base-check
 	@echo "== whole sign-off run"
@@ -105,5 +133,10 @@ signoff:
 	$(MAKE) views
 	$(MAKE) views-check
 	$(MAKE) views-check-bad
+
+# Release 1.1 and then release 1.2, each signed off again with its own checks
+# and views, and release 1.2's release bars
+signoff-1.2:
+	$(MAKE) signoff-1.1
 	$(MAKE) eco-signoff
-	@echo "== sign-off of release 1.1 and of the ECO, the ECO's release bars, own checks and hand-off views passed"
+	@echo "== sign-off of release 1.1 and of release 1.2, its release bars, own checks and hand-off views passed"
