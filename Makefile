@@ -113,6 +113,7 @@ signoff:
 	$(MAKE) base-check
 	$(MAKE) eco-gds
 	$(MAKE) metal-base-check
+	$(MAKE) eco-src
 	@echo "== release 1.2's workload power"
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only power --out $(ECO_SIGNOFF_DIR)
 	$(MAKE) metal-signoff

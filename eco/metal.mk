@@ -181,7 +181,7 @@ METAL_CHECK_SETTINGS = LAYOUT_DIR=$(METAL_LAYOUT) CHECKS_DIR=$(METAL_CHECKS_DIR)
 metal-checks: $(METAL_LAYOUT)/final.gds
 	FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(METAL_LAYOUT)/final.def $(CHECK_RUN)
 	$(MAKE) check-targets check-targets-bad port-hold port-hold-bad scan-sim scan-sim-bad xprop-sim $(METAL_CHECK_SETTINGS)
-	$(MAKE) metal-leaves metal-layers metal-layers-bad
+	$(MAKE) metal-leaves metal-layers metal-layers-bad metal-windows-bad
 	$(MAKE) power-split POWER_TABLE=$(METAL_SIGNOFF_DIR)/power/instances.tsv POWER_REFERENCE=1.2=$(ECO_SIGNOFF_DIR)/power/instances.tsv
 
 # Picture of release 1.3: used spares and the change's wires apart from the unused clusters
@@ -194,7 +194,7 @@ doc/layout_metal.png: $(METAL_LAYOUT)/final.def eco/metal_picture.tcl
 # Checks of every landing on release 1.3's sources: the twice-patched copy's
 # bench, coverage and mutants, and the lockstep comparison with release 1.2
 metal-ci: $(METAL_DIR)/design.json
-	$(MAKE) -j 3 --output-sync=target metal-bench metal-lockstep metal-lockstep-bad
+	$(MAKE) -j 2 --output-sync=target metal-bench metal-lockstep metal-lockstep-bad SIGNOFF_JOBS=4
 
 # Whole sign-off of release 1.3, its own checks, views and release bars
 metal-signoff: $(METAL_LAYOUT)/final.gds
@@ -208,3 +208,30 @@ metal-signoff: $(METAL_LAYOUT)/final.gds
 	$(MAKE) metal-picture
 	@echo "== release bars of release 1.3"
 	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)/metal_release
+
+# Further draws of sign-off's DRC windows beside the release run, at other
+# seeds, and the windows that hold the change's new wires with the draws that
+# checked each. A whole run at another seed would also draw other mutants.
+METAL_DRC_SEEDS = 1 2 3 4 5
+METAL_DRC_DRAWS = $(addprefix $(SIGNOFF_DIR)/metal_drc_,$(METAL_DRC_SEEDS))
+
+.PHONY: metal-drc-draws metal-windows metal-windows-bad
+metal-drc-draws: $(METAL_LAYOUT)/final.gds
+	@for seed in $(METAL_DRC_SEEDS); do \
+	  echo "== DRC draw at seed $$seed"; \
+	  signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --only drc --seed $$seed --out $(SIGNOFF_DIR)/metal_drc_$$seed | tail -n 3 || exit 1; \
+	done
+
+metal-windows: $(METAL_LAYOUT)/final.def eco/metal_windows.py
+	PYTHON_EXE=$(PYTHON) python3 eco/metal_windows.py $(ECO_LAYOUT)/final.def $(METAL_LAYOUT)/final.def default=$(METAL_SIGNOFF_DIR)/drc \
+	  $(foreach seed,$(METAL_DRC_SEEDS),$(seed)=$(SIGNOFF_DIR)/metal_drc_$(seed)/drc) | tee $(METAL_LAYOUT)/windows.txt
+
+# The window list must fail on a draw folder without windows
+metal-windows-bad: $(METAL_LAYOUT)/final.def eco/metal_windows.py
+	@rm -rf $(METAL_LAYOUT)/bad/no_windows
+	@mkdir -p $(METAL_LAYOUT)/bad/no_windows
+	@! PYTHON_EXE=$(PYTHON) python3 eco/metal_windows.py $(ECO_LAYOUT)/final.def $(METAL_LAYOUT)/final.def \
+	  empty=$(METAL_LAYOUT)/bad/no_windows > $(METAL_LAYOUT)/bad/no_windows.log 2>&1 \
+	  || { echo "metal-windows-bad: a draw without windows passed"; exit 1; }
+	@grep "metal windows: .*no windows" $(METAL_LAYOUT)/bad/no_windows.log
+	@echo "metal-windows-bad: the draw without windows failed, as it must"
