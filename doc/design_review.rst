@@ -8,7 +8,8 @@ changed as the table says, and no requirement was eased. A second reading of the
 plan added DR-15 to DR-19, and the plan of release 1.1, which gates the SRAM
 clocks for power, added DR-20 to DR-24. The plan of release 1.2, an ECO on
 release 1.1's layout, added DR-25 to DR-30, and its first layouts showed DR-31
-and DR-32. The last column names the testbench
+and DR-32. The plan of release 1.3, a change in metal alone on release 1.2's
+layout, added DR-33 to DR-38. The last column names the testbench
 run, the flow step or the run that covers the row; the testbench's own guide
 lists what each run checks.
 
@@ -181,3 +182,33 @@ lists what each run checks.
      - medium
      - The flop takes the leaf of the same stage whose registers lie nearest to it. No port's arc moves by more than 1 ps.
      - views comparison of release 1.2 against release 1.1 (``make views-compare``)
+   * - DR-33
+     - The clock report, the floorplan and scan check, the scan preparation and the power split leave out ``spare_*`` by name. A spare used in metal keeps its name, so the mask flops would drop out of the skew, insertion and depth figures and the chain check, a mask flop with no clock or off every chain would pass, and their switching power would be shown as spare leakage.
+     - high
+     - Each leaves out only unused spares, by connectivity, prints the used and unused counts, fails on a planted used spare flop without its clock or off every chain, and the power split shows used spares under the logic they join.
+     - ``make check-targets-bad``, ``make check-floorplan-spare``, ``make scan-sim-bad``, ``make power-split`` and ``make metal-checks`` on the release 1.3 layout
+   * - DR-34
+     - The register runs write 0xFFFFFFFF and random words to ``CONTROL``, and release 1.2's loss checks sit in ``full_list``, where the mask checks must also go. A bench that expects bit 0 only fails on read-back, and a lockstep that masks ``STATUS`` bit 2 in every run that sets a mask bit compares it only where it stays 0, so a bit 2 set one edge late in the new copy passes.
+     - high
+     - ``CONTROL`` read-back covers bits 3:0, the lockstep masks a window from the first mask write to the first clear after the mask is back at 0, release 1.2's loss checks run ahead of the first mask write, and planted differences include a late bit 2 and a color that the bit ignores.
+     - bench ``registers`` and ``full_list`` on the patched RTL and both netlists, ``make metal-lockstep`` and ``make metal-lockstep-bad``
+   * - DR-35
+     - Three mask flops on drive_loaded's leaf with branches of 15 to 35 um add about 12.5 fF and about 24 ps of slew at TT on a BUFx4 leaf, against 51.3 ps and a 60 ps limit, and a spare buffer to fix it breaks the clock depth rule. A late clock on a long branch also eats hold against ``command_wdata``, with only spare buffers to fix it.
+     - medium
+     - One leaf for each flop, the one whose sinks lie nearest it, and each leaf's added load times its driver's slope checked against the slew headroom before routing, with the 60 ps limit named in the targets.
+     - ``make metal-leaves-plan`` and ``make metal-leaves``, sign-off's clocks check, hold at FF
+   * - DR-36
+     - A release run that signs off releases 1.1, 1.2 and 1.3 in turn adds 80 to 100 minutes to release 1.2's 175, near the six hours in which a session must land.
+     - medium
+     - ``make signoff`` rebuilds releases 1.1 and 1.2 to their checksums and signs off release 1.3; ``make signoff-1.1`` and ``make signoff-1.2`` sign off the earlier releases.
+     - the release 1.3 run's time in its record
+   * - DR-37
+     - The DRC draw ranks windows by the top name and the seed, so release 1.3's draw nearly repeats release 1.2's and misses the same windows. A whole run at another seed also redraws the mutants against their bars, and drawing until every window is checked has no bound.
+     - medium
+     - The release is signed off at the default seed, up to five ``--only drc`` draws run beside it, and each window with changed wires is listed with the seed that checked it, or as open.
+     - the release 1.3 record's table of changed windows, from ``eco/metal_windows.py``
+   * - DR-38
+     - A CI that runs only design and bench on the twice-patched copy first meets a surviving mutant in the mask logic hours into the release run, with 27 of 30 against a bar of 26.
+     - medium
+     - The twice-patched copy's coverage and mutants run in CI, in the background from the start of ``make ci``.
+     - CI on a fresh clone and its mutant figures

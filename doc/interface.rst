@@ -164,7 +164,8 @@ are acknowledged like the others. Unused bits read 0.
 Address Name             Access Bits                                                          Reset
 ======= ================ ====== ============================================================ ============
 0x000   ``ID``           RO     31:0 block identifier                                         0x4C534531
-0x001   ``CONTROL``      RW     0 ``DRIVE_LOADED``: the drive tables hold valid codes          0
+0x001   ``CONTROL``      RW     0 ``DRIVE_LOADED``: the drive tables hold valid codes;         0
+                                3:1 ``LOST_MASK`` (1 red, 2 green, 3 blue)
 0x002   ``STATUS``       RW1C   0 ``SHORT_FRAME``, 1 ``DISCARDED``, 2 ``CLUSTERS_LOST``;        0
                                 write 1 to clear
 0x003   ``FRAMES``       RO     15:0 commits since reset, wrapping                             0
@@ -215,7 +216,19 @@ whose ``reg_req`` rise at the same time against both clocks are performed at the
 same ``clk`` edge. The read returns the values from before that edge, and the
 write takes effect at it.
 
-Release 1.2 added ``CLUSTERS_LOST``, as an ECO on the layout of release 1.1.
+A color whose bit of ``CONTROL.LOST_MASK`` is 1 no longer sets
+``CLUSTERS_LOST``, so that firmware which steers only some colors can poll the
+bit for those. Its ``REPLACED`` and ``DROPPED`` count as before. The mask is
+written with ``DRIVE_LOADED`` by the same write. It applies to replacements and
+drops from the ``clk`` edge after the one at which the write is performed, so a
+cell replaced or dropped at the edge of the write is judged by the mask from
+before it. Setting a color's bit does not clear a ``CLUSTERS_LOST`` that is
+already set: clear it with a write of 1 to bit 2 once the mask is written. A
+``CONTROL`` read returns the mask in bits 3:1. With the mask at 0, its reset
+value, every register behaves as in release 1.2.
+
+Release 1.2 added ``CLUSTERS_LOST``, as an ECO on the layout of release 1.1, and
+release 1.3 added ``LOST_MASK`` in metal alone on the layout of release 1.2.
 Every other bit and register behaves as in release 1.1.
 ``CLUSTERS`` and ``LEVEL`` change when the detector and the solver finish a
 frame. A configuration register takes effect when it is written. To give a frame

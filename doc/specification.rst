@@ -495,8 +495,13 @@ from AO22 and AO32, so those stand in. Every input of a spare is tied to its
 own cluster's tie cell, so that a change in metal can cut it and join it to a
 new net. Outputs are left open. A spare flop's clock, data, scan input and scan
 enable are tied low, so it is on no chain and has no clock. Every spare is named
-``spare_cNN_TYPE``. The project's clock report, floorplan and scan check and
-scan shift preparation leave out ``spare_*`` by name and print the count.
+``spare_cNN_TYPE``, and keeps its name once a change uses it. The project's
+clock report, floorplan and scan check, scan shift preparation and power split
+leave out only the unused spares: a spare is unused while no output drives a
+pin and every input is on a spare tie cell, and a tie cell is unused while it
+ties nothing but unused spares. Each prints how many spares are used and how
+many are not. A used spare is judged like any other cell, so a used spare flop
+without a clock or off every chain fails.
 
 Cluster centers are chosen greedily from 5 um bins that hold registers and at
 least 12 um2 of free rows. Each center is the bin that reaches the most
@@ -505,3 +510,119 @@ or about 1.1% of the design's cells, spread over the channels of all three
 slices and the top. After legalization every register lies within 28.6 um of
 a cluster's center, and the stage fails if one lies beyond 30 um. Spares switch nothing,
 so they add only leakage.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's routed layout with one functional change made in
+metal alone, from release 1.2's spare cells. No cell is added, removed, moved or
+resized, and the fill stays as it is, so every base layer is release 1.2's.
+As for release 1.2, the repository's RTL, testbench, constraints and flow
+scripts, and release 1.2's files in ``eco/``, stay as they were, and ``make``
+rebuilds release 1.1 and then release 1.2 to their recorded checksums. The
+second change to the RTL, the model and the testbench is ``eco/lost_mask.patch``,
+which ``make metal-src`` applies to a copy of release 1.2's patched sources.
+The change to the layout is ``eco/lost_mask.tcl``, a netlist patch that names
+for every spare it uses the cluster, each pin's old tie and its new net, and
+every pin of an existing cell that moves, beside the RTL line it implements.
+Release 1.3 is signed off with its own configuration, which holds the same
+limits and a frozen table that keeps base layers, placement, pins, pin order
+and outline, and the layers M8, M9, V7 and V8, which the change does not touch.
+
+Lost-cluster mask
+~~~~~~~~~~~~~~~~~
+
+Firmware that steers only some colors, such as a color with a budget of 0 or
+one whose laser is off, finds ``STATUS.CLUSTERS_LOST`` set every frame by the
+colors that it does not steer. ``CONTROL`` bits 3:1, ``LOST_MASK``, hold one bit
+per color (bit 1 red, bit 2 green, bit 3 blue). A replacement or drop in a
+color whose bit is 1 does not set ``CLUSTERS_LOST``, while ``REPLACED`` and
+``DROPPED`` count it as before. The mask is written with ``DRIVE_LOADED`` by the
+same write and has the same reset and the same gated clock. A mask written at an
+edge applies to events from the next edge on, so an event at the edge of the
+write is judged by the mask from before it. Masking a color does not clear a
+``CLUSTERS_LOST`` that is already set. With the mask at 0 every register and
+port behaves as in release 1.2.
+
+The change in metal
+~~~~~~~~~~~~~~~~~~~
+
+The change takes 22 spares from three clusters beside the register bank, c20,
+c04 and c05. Each mask bit is a spare scan flop in the cluster whose flop lies
+nearest a leaf of the mask's gated clock:
+
+============================ ============================================= ============
+Function                     Cells                                         Clusters
+============================ ============================================= ============
+mask flops                   SDFHx1, one for each color                    c20, c04, c05
+next state of each flop      NAND3 and OAI21, or NOR2 and AO32             c20, c04, c05
+write enable copies          BUF, two                                      c04, c05
+masked loss into ``status``  AOI22 (red, blue), NAND2 (green)              c05, c20
+CONTROL read decode          AOI22, NAND3                                  c20, c04
+read data bits 1 to 3        AO22 (bit 1), AO22 (bit 2), AO32 (bit 3)      c04, c20, c20
+mask bit 2 for its read      INV                                           c04
+slew repair                  BUF, and INV twice as an inverter pair        c20, c05, c20
+============================ ============================================= ============
+
+The unused inputs of a used spare stay on its cluster's tie cells, and
+``AO22`` and ``AO32`` serve as AND and OR gates with their second term tied low
+or with one net on two pins. Thirteen pins of existing cells move: the scan
+inputs of the three flops that now follow a mask flop, four inputs of release
+1.2's next-state gate of ``status[2]``, the three inputs of release 1.2's NOR3
+of the loss flags, and one input each on the read data of bits 1, 2 and 3.
+
+The loss flags enter release 1.2's next-state gate of ``status[2]`` directly,
+through an AOI22 for red and blue and a NAND2 for green, in place of the NOR3
+and buffer that release 1.2 put on them. Those two cells now drive nothing.
+The NOR3's inputs move to c20's tie-low, so that the loss nets no longer carry
+its load. On the change's own extraction the path into ``status[2]`` keeps
+97.7 ps of setup at SS, against 83.5 ps before the change.
+
+Each read data bit takes the mask in the cell that adds the fewest picoseconds
+to its worst path. Bit 2 joins release 1.2's STATUS term of the read gate,
+whose input has over 300 ps to spare. Bit 1 is an AO22 after the inverse of
+the read data, and bit 3 an AO32 on the input of the read data's AND5 that has
+272 ps to spare, against 104 ps on its other inputs. The paths into
+``x_rdata[1:3]`` keep 25 to 35 ps at SS on the change's own extraction, and
+no path that the change touches is the worst of the block.
+
+Each mask flop takes its clock from the leaf of drive_loaded's gated clock whose
+sinks lie nearest it, and each leaf takes one flop. Before routing, the stage
+checks each leaf's added load times its driver's slope against the headroom to
+the 60 ps clock-pin slew limit at TT:
+
+================================================ ========= ========= ======== ===========
+Leaf                                             Load, fF  Added, fF Slew, ps Planned, ps
+================================================ ========= ========= ======== ===========
+``..._u_gate_bank_u_icg_tap3_0_1`` (bit 1)         15.09      1.63     18.9       20.2
+``..._u_regbank__0226__5`` (bit 2)                 16.01      0.79     19.2       19.8
+``..._u_gate_bank_u_icg_tap3_0_5`` (bit 3)         15.57      0.73     18.3       18.8
+================================================ ========= ========= ======== ===========
+
+A spare buffer on the clock would add an eighth clock cell, so none is used,
+and each mask flop has the seven clock cells of every flop. The flops are
+stitched into chain 4, which holds ``drive_loaded`` and no lockup latch, each
+between two neighbours of the chain near it. Chain 4 grows from 1,090 to 1,093
+flops, and the stage rewrites the scan report.
+
+Two flop outputs reached 0.33 and 0.46 ns of slew at SS on their way to other
+clusters, over the library's 0.32 ns. A spare buffer takes the far loads of
+bit 1, and an inverter pair those of bit 3. No hold repair was needed: every
+new endpoint keeps at least 22 ps of hold at FF.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make metal-layout`` stops unless release 1.2's final DEF has its recorded
+checksum. It checks each mask flop's clock leaf and its slew headroom, reads
+release 1.2's final database, applies the netlist patch and checks that no cell
+moved or changed its type. Only the nets that the change touches are routed:
+nets that lost a pin are routed anew, and nets that only gained one keep their
+wires and gain a branch. As for release 1.2, they are routed in a separate
+session in which every other net's wires stand as obstructions, and spliced
+into the patched DEF, where a check counts the rule violations of the whole
+layout. A round with any left routes the named nets anew, up to four rounds.
+The fill is left in place, and finishing adds none.
+
+After the change 490 spares are left, and the release record gives them by
+type and cluster.
