@@ -496,6 +496,21 @@ foreach clock [lsort [dict keys $clock_arrivals]] {
   puts [format "%-8s pads on the way: %s" $clock [join $text(pad) ", "]]
 }
 
+# Give each used spare flop's arrivals and clock cells, since it joined the
+# tree after the tree was built
+foreach clock [lsort [dict keys $clock_arrivals]] {
+  foreach entry [dict get $clock_arrivals $clock] {
+    lassign $entry early late is_sram name
+    set inst_name [lindex [split $name /] 0]
+    if {$inst_name ni $used_flops} {
+      continue
+    }
+    lassign [clock_levels [sta::sta_to_db_pin [dict get $sinks $name]]] levels pads
+    puts [format "clock report: used spare flop %s on %s, arrival %.1f to %.1f ps, group %s, %d clock cells" \
+      $inst_name $clock $early $late [sink_group $inst_name $clock] $levels]
+  }
+}
+
 # Report the late arrival at the outputs of each level of the clock trunk
 proc output_arrival {inst} {
   set name [string map {\\ ""} [$inst getName]]
