@@ -7,14 +7,16 @@ edge and the modulator drive block on its south edge, and it runs from one
 supply. This guide gives what you need to place the block, connect it, time it,
 power it and test it. The behaviour at the ports is in the interface document.
 
-Every figure on this page comes from the release run of release 1.2 (the run
-record "Release 1.2 run"), on the layout that ``make signoff`` builds from the
-release commit, unless the text names another source. Release 1.2 is release
-1.1's layout with an ECO that adds ``STATUS`` bit 2 and spare cells, and
-`Changes from release 1.1`_ lists what that changed for you. Release 1.1
-differed from release 1.0 only inside the block, by its clock gates. The ports,
-pins and outline are those of release 1.0, and the behavior at the ports is
-release 1.0's but for ``STATUS`` bit 2.
+Every figure on this page comes from the release run of release 1.3 (the run
+record "Release 1.3 run"), on the layout that ``make signoff`` builds from the
+release commit, unless the text names another source. Release 1.3 is release
+1.2's layout with a change in metal alone that adds ``CONTROL.LOST_MASK``, and
+`Changes from release 1.2`_ lists what that changed for you. Release 1.2 was
+release 1.1's layout with an ECO that added ``STATUS`` bit 2 and spare cells
+(`Changes from release 1.1`_), and release 1.1 differed from release 1.0 only
+inside the block, by its clock gates. The ports, pins and outline are those of
+release 1.0, and the behavior at the ports is release 1.0's but for
+``STATUS`` bit 2 and ``CONTROL`` bits 3:1.
 
 Outline and pins
 ----------------
@@ -90,13 +92,13 @@ The mean arrivals that the constraints use are these:
 ======================= ============ ============ ============
 Mean clock arrival      SS           TT           FF
 ======================= ============ ============ ============
-``clk`` registers       285.5 ps     217.7 ps     180.1 ps
+``clk`` registers       285.4 ps     217.6 ps     180.1 ps
 ``reg_clk`` registers   77.9 ps      56.0 ps      44.5 ps
 ======================= ============ ============ ============
 
 Beyond that requirement the block keeps hold margin at FF, after 8 ps of hold
-uncertainty and 5% OCV: 11.9 ps on the register port (``reg_wdata[2]``), 20.2 ps
-on the south inputs (``phase_g_ready``) and 17.6 ps on the north inputs
+uncertainty and 5% OCV: 11.9 ps on the register port (``reg_wdata[2]``), 20.7 ps
+on the south inputs (``phase_g_ready``) and 18.1 ps on the north inputs
 (``lum_data[0]``), on sign-off's parasitics. The ECO stage gives every endpoint
 inside the block at least 12 ps of hold at FF, so that a flat timing run of the
 chip, which can read a few ps less than the block alone, still closes.
@@ -108,16 +110,16 @@ the registers at the smallest input slew:
 =================== ===================== ===================== =====================
 Clock pin           SS                    TT                    FF
 =================== ===================== ===================== =====================
-``clk``             242.5 to 288.4 ps     182.3 to 219.7 ps     145.4 to 182.2 ps
+``clk``             242.4 to 288.2 ps     182.5 to 219.6 ps     145.6 to 182.1 ps
 ``reg_clk``         53.0 to 60.3 ps       40.6 to 46.2 ps       33.6 to 38.2 ps
 =================== ===================== ===================== =====================
 
 The model leaves out the driving cell of the clock port and the OCV derate,
 which your own tree and your timing setup supply. The project's clock report
 gives, on sign-off's parasitics with the derate, late arrivals of 286.8 to
-318.8 ps at SS, 214.3 to 241.6 ps at TT and 170.7 to 200.0 ps at FF for the
+318.6 ps at SS, 214.5 to 241.6 ps at TT and 170.8 to 199.9 ps at FF for the
 flops and SRAM clock pins of ``clk``. Within each SRAM group (the macros and
-the flops around them) the arrivals spread by 29.3 ps at most.
+the flops around them) the arrivals spread by 29.2 ps at most.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous. Each is asserted without a clock
 and released through its own two-stage synchronizer, so they need no timing
@@ -156,29 +158,30 @@ chip's own drop from the bumps down to the M9 straps on top of it.
 
 On the testbench's workload test at TT (one frame of the workload case
 through all three colors, then 16 line requests per color back to back), the
-block draws 44.07 mW, as release 1.1 did. The activity comes from a simulation of that test on the
+block draws 44.07 mW, as releases 1.1 and 1.2 did. The activity comes from a simulation of that test on the
 final netlist without cell delays, so glitch power is left out. Of it, 31.50 mW
 are a fixed 1.5 mW per SRAM, which the specification assumes for the drop and
 which sign-off adds to each macro at any activity. The rest is the block's own:
 
-========================== ============ ============ ============
-Unit, mW at TT             Release 1.0  Release 1.1  Release 1.2
-========================== ============ ============ ============
-Row stores (3)             6.90         0.80         0.80
-Cluster lists (3)          8.96         0.42         0.42
-Tile maps (3)              8.96         0.44         0.44
-Lens tables (6)            17.93        0.82         0.82
-Drive tables (6)           17.94        3.64         3.64
-Logic                      4.50         3.74         3.74
-Clock tree                 3.52         2.71         2.71
-Spare cells                --           --           0.00005
-Block's own                68.72        12.57        12.57
-Fixed 1.5 mW per SRAM      31.50        31.50        31.50
-Total                      100.22       44.07        44.07
-========================== ============ ============ ============
+========================== ============ ============ ============ ============
+Unit, mW at TT             Release 1.0  Release 1.1  Release 1.2  Release 1.3
+========================== ============ ============ ============ ============
+Row stores (3)             6.90         0.80         0.80         0.80
+Cluster lists (3)          8.96         0.42         0.42         0.42
+Tile maps (3)              8.96         0.44         0.44         0.44
+Lens tables (6)            17.93        0.82         0.82         0.82
+Drive tables (6)           17.94        3.64         3.64         3.64
+Logic                      4.50         3.74         3.74         3.74
+Clock tree                 3.52         2.71         2.71         2.72
+Unused spare cells         --           --           0.00005      0.00005
+Block's own                68.72        12.57        12.57        12.57
+Fixed 1.5 mW per SRAM      31.50        31.50        31.50        31.50
+Total                      100.22       44.07        44.07        44.07
+========================== ============ ============ ============ ============
 
-The 512 spare cells switch nothing, so their 0.05 uW is leakage alone. The
-change of release 1.2 adds under 0.01 mW to the logic on the workload.
+The unused spare cells switch nothing, so their 0.05 uW is leakage alone. The
+changes of releases 1.2 and 1.3 each add under 0.01 mW to the logic on the
+workload; the spares that release 1.3 used draw 0.07 uW of it.
 
 An SRAM's own figure is the energy that its fakeram view charges for each edge
 at its clock pin (2.69 pJ), at the workload's activity, with its leakage of
@@ -237,8 +240,9 @@ Test pin         Dir   Use
 ================ ===== ====================================================
 
 In functional use tie ``scan_en`` and ``scan_mode`` low. Every flop but the two
-reset synchronizers and the spare flops is scanned, 8,714 in eight chains:
-chains 0 and 4 hold 1,090 flops and the others 1,089 each. The chains are stitched by location
+reset synchronizers and the unused spare flops is scanned, 8,717 in eight
+chains: chain 4 holds 1,093 flops, with the three mask flops of release 1.3,
+chain 0 1,090 and the others 1,089 each. The chains are stitched by location
 along the strip, and chain 7 ends with the ``reg_clk`` flops of the register
 port behind one lockup latch. The layout's scan report lists every chain's
 order from ``scan_in`` to ``scan_out``. The ASAP7 scan flip-flop has only an
@@ -251,9 +255,10 @@ capture.
 Hand-off views
 --------------
 
-The views of release 1.2 are written from the ECO's routed database by
-``make eco-views``, into ``build/chiniot_lse_eco/views``, which also checks them
-and compares them with release 1.1's. ``make views`` writes release 1.1's into
+The views of release 1.3 are written from its routed database by
+``make metal-views``, into ``build/chiniot_lse_metal/views``, which also checks
+them and compares them with release 1.2's. ``make eco-views`` does the same for
+release 1.2 against release 1.1. ``make views`` writes release 1.1's into
 ``build/chiniot_lse/views``, and ``make views-check`` then checks them. It compares
 the views with the layout's netlist and DEF, prints the figures below and fails
 on a missing file or section. ``make views-check-bad`` shows it failing on a
@@ -293,12 +298,12 @@ load):
 ======================================= ============ ============ ============
 Figure                                  SS           TT           FF
 ======================================= ============ ============ ============
-``lum_ready`` clock-to-output           483.5 ps     345.9 ps     268.7 ps
-Clock-to-output of ``phase_b_data[8]``  494.7 ps     356.6 ps     278.4 ps
-Largest setup at the north inputs       -25.0 ps     -48.4 ps     -56.4 ps
-Largest hold at the north inputs        179.6 ps     149.4 ps     133.3 ps
-Setup slack inside the block            27.5 ps      159.2 ps     218.1 ps
-Hold slack inside the block             34.1 ps      22.6 ps      11.3 ps
+``lum_ready`` clock-to-output           483.4 ps     345.7 ps     268.6 ps
+Clock-to-output of ``phase_b_data[8]``  494.5 ps     356.5 ps     278.3 ps
+Largest setup at the north inputs       -24.9 ps     -48.3 ps     -56.3 ps
+Largest hold at the north inputs        179.4 ps     149.2 ps     132.9 ps
+Setup slack inside the block            17.2 ps      159.2 ps     218.1 ps
+Hold slack inside the block             33.9 ps      22.6 ps      11.3 ps
 ======================================= ============ ============ ============
 
 ``phase_b_data[8]`` is the latest output. The setup and hold figures are
@@ -320,6 +325,49 @@ The pin order lists every signal pin with its direction, edge, layer and the
 center of its shape in um from the die's lower left corner. The edges follow
 in the order north, south and west. Pins run west to east along the long edges
 and south to north along the west edge.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 is release 1.2's layout with a change in metal alone, which adds
+``CONTROL`` bits 3:1 (``LOST_MASK``, interface document, register map). No
+cell was added, removed, moved or resized. Nothing changed at the ports:
+every port, its direction and width, every pin shape and the pin order are
+those of release 1.2, and the outline is the same. ``make metal-views``
+compared the views of release 1.3 with those of release 1.2:
+
+============= ================================================= ==================================
+View          Compared                                          Release 1.3 against 1.2
+============= ================================================= ==================================
+Ports         36 ports of 243 bits, in the LEF and each Liberty equal
+LEF abstract  245 pins, 15 obstruction shapes                   equal
+Pin order     243 pins                                          equal
+Liberty SS    476 arcs, 243 pins                                5 arcs moved by more than 1 ps
+Liberty TT    476 arcs, 243 pins                                3 arcs moved by more than 1 ps
+Liberty FF    476 arcs, 243 pins                                1 arc moved by more than 1 ps
+============= ================================================= ==================================
+
+====== ================ ================ ========= ========= =========
+Corner Pin              Arc              1.2, ps   1.3, ps   Change
+====== ================ ================ ========= ========= =========
+SS     ``clk``          minimum period   913.52    923.75    +10.23
+SS     ``lum_data[27]`` hold, rising     127.20    125.91    -1.29
+SS     ``lum_data[27]`` setup, rising    -35.38    -34.01    +1.37
+SS     ``scan_in[3]``   hold, rising     87.61     89.37     +1.76
+SS     ``scan_in[3]``   setup, rising    -50.41    -52.02    -1.61
+TT     ``clk``          minimum period   681.80    680.63    -1.16
+TT     ``scan_in[3]``   hold, rising     61.08     62.34     +1.26
+TT     ``scan_in[3]``   setup, rising    -35.48    -36.68    -1.20
+FF     ``clk``          minimum period   600.24    602.82    +2.58
+====== ================ ================ ========= ========= =========
+
+Each figure is the table entry that moved most. The minimum period at SS grew
+because the read decode of the change loads ``global_block``'s output with
+39 um more wire, and the register bank's read of ``x_rdata[23]``, which starts
+there, is the block's longest path inside. The other four arcs moved by 1.2
+to 1.8 ps. Besides them, a few table
+indexes moved in their third decimal, or had one breakpoint replaced, where the
+writer fits them to the slews that it sees.
 
 Changes from release 1.1
 ------------------------
@@ -353,36 +401,39 @@ so no port's setup or hold arc moved.
 Spare cells
 -----------
 
-The block holds 32 clusters of spare cells for changes in metal alone. Each
-cluster has one cell of each of these types, 512 cells in all:
+The block holds 32 clusters of spare cells for changes in metal alone, sown by
+release 1.2. Each cluster had one cell of each of these types, and release
+1.3's change used 22 of them from clusters c20, c04 and c05:
 
-================================ ======= ========================================
-Cell                             Count   Inputs tied to its cluster's
-================================ ======= ========================================
-INVx1_ASAP7_75t_R                32      tie-low
-BUFx2_ASAP7_75t_R                32      tie-low
-NAND2x1_ASAP7_75t_R              32      tie-low
-NOR2x1_ASAP7_75t_R               32      tie-high
-NAND3x1_ASAP7_75t_R              32      tie-low
-AOI21x1_ASAP7_75t_R              32      tie-low
-OAI21x1_ASAP7_75t_R              32      tie-high
-AOI22x1_ASAP7_75t_R              32      tie-low
-OAI22x1_ASAP7_75t_R              32      tie-high
-XOR2x2_ASAP7_75t_R               32      tie-low
-XNOR2x2_ASAP7_75t_R              32      tie-high
-AO22x1_ASAP7_75t_R               32      tie-low
-AO32x1_ASAP7_75t_R               32      tie-low
-SDFHx1_ASAP7_75t_R               32      tie-low (clock, data, scan input, scan enable)
-TIEHIx1_ASAP7_75t_L              32      --
-TIELOx1_ASAP7_75t_L              32      --
-================================ ======= ========================================
+================================ ======= ====== ========================================
+Cell                             Left    Used   Inputs tied to its cluster's
+================================ ======= ====== ========================================
+INVx1_ASAP7_75t_R                29      3      tie-low
+BUFx2_ASAP7_75t_R                29      3      tie-low
+NAND2x1_ASAP7_75t_R              31      1      tie-low
+NOR2x1_ASAP7_75t_R               30      2      tie-high
+NAND3x1_ASAP7_75t_R              30      2      tie-low
+AOI21x1_ASAP7_75t_R              32      0      tie-low
+OAI21x1_ASAP7_75t_R              31      1      tie-high
+AOI22x1_ASAP7_75t_R              30      2      tie-low
+OAI22x1_ASAP7_75t_R              32      0      tie-high
+XOR2x2_ASAP7_75t_R               32      0      tie-low
+XNOR2x2_ASAP7_75t_R              32      0      tie-high
+AO22x1_ASAP7_75t_R               30      2      tie-low
+AO32x1_ASAP7_75t_R               29      3      tie-low
+SDFHx1_ASAP7_75t_R               29      3      tie-low (clock, data, scan input, scan enable)
+TIEHIx1_ASAP7_75t_L              32      --     --
+TIELOx1_ASAP7_75t_L              32      --     --
+================================ ======= ====== ========================================
 
 Every register of the block lies within 28.6 um of a cluster's center. The
-cells are named ``spare_cNN_TYPE``, their outputs are open, and the spare flops
-are on no scan chain and have no clock. The picture shows the clusters in
-cyan and the cells and wires that the change added in green:
+cells are named ``spare_cNN_TYPE`` and keep the name once used. The unused
+ones have open outputs, and the unused spare flops are on no scan chain and
+have no clock. The three used spare flops are scan flops of chain 4 with a
+clock like any other. The picture shows the unused spares in cyan and the
+cells and wires of release 1.3's change in green:
 
-.. image:: layout_eco.png
+.. image:: layout_metal.png
 
 Caveats
 -------
@@ -401,7 +452,9 @@ Caveats
   clock-to-output arc.
 - Shift mode has constraints but no timing model.
 - Sign-off's DRC deck judges 106 of the die's 528 windows in each draw. The
-  release 1.2 run drew once on the ECO's layout and found no marker beyond
-  those of stock blocks. Release 1.1's layout had that draw and two more.
+  release 1.3 run drew once at the default seed, and five further draws ran
+  beside it; none found a marker beyond those of stock blocks. Of the 50
+  windows that hold the change's new wires, 11 were in no draw (record
+  "Release 1.3 run", DRC windows).
 - Flat timing of the block inside the chip was not run, because the chip is
   not part of this project. The hold margins above leave room for it.

@@ -19,6 +19,7 @@ fourth sign-off     7d03c97   release      +36.5      0        +5.2 FF  0       
 release 1.0         35b8f8d   release      +36.5      0        +11.6 FF 0          0      7,043 um2    ``release.rst``
 release 1.1         60afe34   release      +31.2      0        +11.9 FF 0          0      6,969 um2    ``release11.rst``
 release 1.2         8d8614e   release      +30.7      0        +11.9 FF 0          0      7,035 um2    ``release12.rst``
+release 1.3         33073f8   release      +31.2      0        +11.9 FF 0          0      7,035 um2    ``release13.rst``
 =================== ========= ============ ========== ======== ======== ========== ====== ============ =================================
 
 Cell area counts standard cells alone, without the 17,697 um2 of macros. The
@@ -26,5 +27,6 @@ DRC count is the sign-off deck's markers beyond those of stock blocks.
 
 ``signoff.csv`` holds the main figures of release 1.1's layout and of release
 1.2's ECO (rows ``chiniot_lse`` and ``chiniot_lse_eco``), both written by the
-sign-off command with ``--record`` in the release 1.2 run. The release 1.1 rows
-have the values of the release 1.1 run.
+sign-off command with ``--record`` in the release 1.2 run, and those of release
+1.3 (rows ``chiniot_lse_metal``), written in the release 1.3 run. The release
+1.1 rows have the values of the release 1.1 run.

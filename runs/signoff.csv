@@ -29,3 +29,18 @@ chiniot_lse_eco,setup_slack_ns,0.030717
 chiniot_lse_eco,synth_cells,37422
 chiniot_lse_eco,timed_endpoints,38836
 chiniot_lse_eco,wire_length_um,629737
+chiniot_lse_metal,bench_line_latency_cycles,14
+chiniot_lse_metal,bench_pixel_rate_gpix,6.376
+chiniot_lse_metal,cell_area_um2,7034.76
+chiniot_lse_metal,core_area_um2,46144.2
+chiniot_lse_metal,die_area_um2,48482.1
+chiniot_lse_metal,excepted_endpoints,180
+chiniot_lse_metal,exceptions,12
+chiniot_lse_metal,hold_slack_ns,0.01185
+chiniot_lse_metal,max_delays_ns,0.941
+chiniot_lse_metal,period_ns,0.941
+chiniot_lse_metal,power_mw,44.0739
+chiniot_lse_metal,setup_slack_ns,0.031202
+chiniot_lse_metal,synth_cells,37342
+chiniot_lse_metal,timed_endpoints,38848
+chiniot_lse_metal,wire_length_um,630501
