@@ -32,6 +32,7 @@ COUNTER_MAX = 0xFFFF
 
 # Global registers
 CONTROL = 0x001
+STATUS = 0x002
 DRIVE_INDEX = 0x004
 DRIVE_DATA = 0x005
 
@@ -50,6 +51,13 @@ CLUSTERS = 0x8
 REPLACED = 0x9
 DROPPED = 0xA
 LEVEL = 0xB
+
+# STATUS bit set by a replacement or drop
+CLUSTERS_LOST = 1 << 2
+
+# CONTROL fields: DRIVE_LOADED, then LOST_MASK with one bit per color
+CONTROL_BITS = 0xF
+LOST_MASK_SHIFT = 1
 
 CONFIG_FIELDS = {
     BASE: ("base", 0xFFF, 0x100),
@@ -83,7 +91,7 @@ class RegisterModel:
 
     def write(self, address, data):
         if address == CONTROL:
-            self.control = data & 1
+            self.control = data & CONTROL_BITS
             return
 
         if address == DRIVE_INDEX:
@@ -120,6 +128,9 @@ class RegisterModel:
     def drive_loaded(self):
         return self.control & 1 == 1
 
+    def lost_mask(self):
+        return self.control >> LOST_MASK_SHIFT
+
 
 # Highlight detector
 
@@ -149,6 +160,7 @@ def detect(sums, threshold):
     clusters = []
     replaced = 0
     dropped = 0
+    lost = False
     for cy in range(CELL_ROWS):
         for cx in range(CELL_COLUMNS):
             demand, moment_x, moment_y = sums[cy * CELL_COLUMNS + cx]
@@ -160,6 +172,7 @@ def detect(sums, threshold):
             if len(clusters) < MAX_CLUSTERS:
                 clusters.append(cluster)
                 continue
+            lost = True
 
             # Replace the smallest demand, lowest index among equal ones
             smallest = min(range(MAX_CLUSTERS), key=lambda i: clusters[i]["demand"])
@@ -168,7 +181,7 @@ def detect(sums, threshold):
                 replaced = min(replaced + 1, COUNTER_MAX)
             else:
                 dropped = min(dropped + 1, COUNTER_MAX)
-    return clusters, replaced, dropped
+    return clusters, replaced, dropped, lost
 
 
 # Water-filling solver
@@ -284,13 +297,18 @@ def render_line(line, tiles, lens, wave, drive_table, fixed_code=None):
 
 # Whole frame
 
+def detect_color(registers, pixels, color):
+    config = registers.config[color]
+    plane = component_plane(pixels, color)
+    sums = cell_sums(plane, config["base"])
+    return detect(sums, config["threshold"])
+
+
 def run_color(registers, pixels, color, lines):
     config = registers.config[color]
 
     # Detect
-    plane = component_plane(pixels, color)
-    sums = cell_sums(plane, config["base"])
-    clusters, replaced, dropped = detect(sums, config["threshold"])
+    clusters, replaced, dropped, lost = detect_color(registers, pixels, color)
 
     # Solve
     demands = [cluster["demand"] for cluster in clusters]
@@ -310,6 +328,7 @@ def run_color(registers, pixels, color, lines):
         "allocations": allocations,
         "replaced": replaced,
         "dropped": dropped,
+        "lost": lost,
         "level": level,
         "tiles": tiles,
         "lens": lens,
@@ -325,6 +344,12 @@ def status_registers(color, result):
         (block + DROPPED, result["dropped"]),
         (block + LEVEL, result["level"]),
     ]
+
+
+# A replacement or drop sets CLUSTERS_LOST unless LOST_MASK holds its color
+def frame_status(results, lost_mask=0):
+    losing = [color for color, result in results.items() if result["lost"] and not lost_mask & COLOR_BIT[color]]
+    return CLUSTERS_LOST if losing else 0
 
 
 # Self-test
@@ -418,12 +443,12 @@ def check_detector(rng):
         threshold = rng.randrange(0, 200)
         sums = [[rng.randrange(0, 300), 0, 0] for _ in range(CELL_COLUMNS * CELL_ROWS)]
         candidates = sorted((s[0] for s in sums if s[0] > threshold), reverse=True)
-        clusters, replaced, dropped = detect(sums, threshold)
+        clusters, replaced, dropped, lost = detect(sums, threshold)
         kept = sorted((cluster["demand"] for cluster in clusters), reverse=True)
         overflow = max(len(candidates) - MAX_CLUSTERS, 0)
-        if kept != candidates[:MAX_CLUSTERS] or replaced + dropped != overflow:
+        if kept != candidates[:MAX_CLUSTERS] or replaced + dropped != overflow or lost != (overflow > 0):
             print(f"  FAIL trial {trial}: {len(kept)} kept of {len(candidates)}, "
-                  f"replaced {replaced}, dropped {dropped}")
+                  f"replaced {replaced}, dropped {dropped}, lost {lost}")
             failures += 1
     print(f"  {trials} frames compared, {failures} failing")
     return failures
@@ -462,14 +487,41 @@ def check_drive_load(rng):
     return failures
 
 
+def check_lost_mask():
+    print("self-test: CONTROL read-back and LOST_MASK")
+    failures = 0
+    registers = RegisterModel()
+    registers.write(CONTROL, 0xFFFFFFFF)
+    if registers.control != 0xF or not registers.drive_loaded() or registers.lost_mask() != 7:
+        print(f"  FAIL CONTROL after all ones: {registers.control:#x}")
+        failures += 1
+
+    # Every mask against every set of losing colors
+    for mask in range(8):
+        for losing in range(8):
+            results = {color: {"lost": bool(losing & COLOR_BIT[color])} for color in COLORS}
+            expected = CLUSTERS_LOST if losing & ~mask else 0
+            if frame_status(results, mask) != expected:
+                print(f"  FAIL mask {mask:03b}, losing {losing:03b}")
+                failures += 1
+    print(f"  {failures} failing")
+    return failures
+
+
 def check_field_limits():
     print("self-test: largest cell sums fit their fields")
     plane = [4095] * FRAME_PIXELS
     sums = cell_sums(plane, 0)
-    clusters, _, _ = detect(sums, 0)
+    clusters, replaced, dropped, lost = detect(sums, 0)
     failures = 0
     if sums[0] != [1048320, 3669120, 3669120]:
         print(f"  FAIL largest sums {sums[0]}")
+        failures += 1
+
+    # With every cell above threshold 257 cells are lost, far below the counters' saturation
+    cells = CELL_COLUMNS * CELL_ROWS
+    if replaced + dropped != cells - MAX_CLUSTERS or not lost:
+        print(f"  FAIL {replaced} replaced and {dropped} dropped of {cells} cells, lost {lost}")
         failures += 1
     try:
         cluster_word(clusters[0], (1 << LEVEL_BITS) - 1)
@@ -489,6 +541,7 @@ def self_test(seed):
     failures += check_solver(rng)
     failures += check_detector(rng)
     failures += check_drive_load(rng)
+    failures += check_lost_mask()
     failures += check_field_limits()
     if failures:
         print(f"self-test FAILED ({failures} failures)")

@@ -368,6 +368,74 @@ def case_budget_edges(rng):
     return writes, pack_frame(planes), lines
 
 
+# Cases that end after nine cell rows, the fewest in which a list of 255 loses two cells
+
+LOST_ROWS = 9
+LOST_PIXELS = LOST_ROWS * CELL_SIZE * FRAME_WIDTH
+LOST_THRESHOLD = 0x4000
+LOST_BASE = 0x100
+
+
+def lost_demands(rng, replacing):
+    columns = model.CELL_COLUMNS
+    demands = {}
+
+    # Fill the list in rows 0 to 7, whose last cell is already a loss
+    for cell in range(8 * columns):
+        demands[cell] = rng.randint(LOST_THRESHOLD + 4000, 60000)
+
+    # Row 8 replaces with its first cells and drops the rest
+    row = 8 * columns
+    for cx in range(columns):
+        demands[row + cx] = rng.randint(LOST_THRESHOLD + 1, LOST_THRESHOLD + 3000)
+    for cx in range(replacing):
+        demands[row + cx] = rng.randint(80000, 120000)
+    demands[row + 28] = LOST_THRESHOLD
+
+    # A cell equal to the smallest listed demand is dropped too
+    demands[row + 29] = 0
+    sums = [[demands.get(cell, 0), 0, 0] for cell in range(columns * model.CELL_ROWS)]
+    clusters, _, _, _ = model.detect(sums, LOST_THRESHOLD)
+    demands[row + 29] = min(cluster["demand"] for cluster in clusters)
+    return demands
+
+
+def full_without_loss_demands(rng):
+    # Exactly 255 of the 288 cells are above threshold, some of the others at it
+    cells = list(range(LOST_ROWS * model.CELL_COLUMNS))
+    rng.shuffle(cells)
+    demands = {cell: rng.randint(LOST_THRESHOLD + 1, 200000) for cell in cells[:model.MAX_CLUSTERS]}
+    for rank, cell in enumerate(cells[model.MAX_CLUSTERS:]):
+        demands[cell] = LOST_THRESHOLD if rank % 3 == 0 else rng.randrange(LOST_THRESHOLD)
+    return demands
+
+
+def sparse_demands(rng):
+    cells = rng.sample(range(LOST_ROWS * model.CELL_COLUMNS), 40)
+    return {cell: rng.randint(LOST_THRESHOLD + 1, 300000) for cell in cells}
+
+
+def case_lost(rng, losing):
+    # The next color holds a full list without loss, the one after it a few clusters
+    order = COLORS[COLORS.index(losing):] + COLORS[:COLORS.index(losing)]
+    replacing = 2 + 2 * COLORS.index(losing)
+    demands = {
+        order[0]: lost_demands(rng, replacing),
+        order[1]: full_without_loss_demands(rng),
+        order[2]: sparse_demands(rng),
+    }
+    planes = blank_planes()
+    for color in COLORS:
+        for cell, demand in sorted(demands[color].items()):
+            set_cell_demand(planes[color], cell % model.CELL_COLUMNS, cell // model.CELL_COLUMNS,
+                            demand, LOST_BASE, rng)
+
+    writes = []
+    for color in COLORS:
+        writes += color_config(color, LOST_BASE, LOST_THRESHOLD, 0x100000, 0x0040, 0x400, 0x200)
+    return writes, pack_frame(planes)[:LOST_PIXELS], order
+
+
 # Construction checks
 
 def require(condition, message):
@@ -414,12 +482,22 @@ def check_budget_edges(results):
     require(1048320 in demands and 0x3001 in demands and 0x3000 not in demands, "blue edge demands")
 
 
+def check_lost(results, order):
+    losing, full, sparse = (results[color] for color in order)
+    require(losing["lost"] and losing["replaced"] >= 2 and losing["dropped"] >= 2,
+            f"{order[0]} replaces and drops")
+    require(len(full["clusters"]) == model.MAX_CLUSTERS and not full["lost"], f"{order[1]} full without loss")
+    require(len(sparse["clusters"]) > 0 and not sparse["lost"], f"{order[2]} keeps its few clusters")
+
+
 CASES = {
     "workload": (case_workload, check_workload),
     "full_list": (case_full_list, check_full_list),
     "no_clusters": (case_no_clusters, check_no_clusters),
     "budget_edges": (case_budget_edges, check_budget_edges),
 }
+
+LOST_CASES = {"lost_red": "r", "lost_green": "g", "lost_blue": "b"}
 
 
 # Output files
@@ -458,7 +536,44 @@ def write_case(folder, writes, pixels, lines, results):
     write_lines(os.path.join(folder, "status.hex"), [f"{a:03x}{d:08x}" for a, d in status])
 
 
+def write_lost_case(folder, writes, pixels, results, lost_mask):
+    os.makedirs(folder, exist_ok=True)
+    write_lines(os.path.join(folder, "regs.hex"), [f"{a:03x}{d:08x}" for a, d in writes])
+    write_lines(os.path.join(folder, "frame.hex"), [f"{p:09x}" for p in pixels])
+    status = []
+    for color in COLORS:
+        block = model.COLOR_BLOCK[color]
+        status.append((block + model.REPLACED, results[color]["replaced"]))
+        status.append((block + model.DROPPED, results[color]["dropped"]))
+    status.append((model.STATUS, model.frame_status(results, lost_mask)))
+    write_lines(os.path.join(folder, "status.hex"), [f"{a:03x}{d:08x}" for a, d in status])
+
+
+def make_lost_case(name, seed, out):
+    started = time.time()
+    rng = random.Random(f"{name}-{seed}")
+    writes, pixels, order = case_lost(rng, LOST_CASES[name])
+
+    registers = model.RegisterModel()
+    for address, data in writes:
+        registers.write(address, data)
+    results = {}
+    for color in COLORS:
+        clusters, replaced, dropped, lost = model.detect_color(registers, pixels, color)
+        results[color] = {"clusters": clusters, "replaced": replaced, "dropped": dropped, "lost": lost}
+    check_lost(results, order)
+
+    write_lost_case(os.path.join(out, name), writes, pixels, results, registers.lost_mask())
+    summary = ", ".join(
+        f"{color}: n {len(results[color]['clusters'])} replaced {results[color]['replaced']} "
+        f"dropped {results[color]['dropped']}" for color in COLORS)
+    print(f"{name}: {len(pixels)} pixels, {summary} ({time.time() - started:.1f} s)")
+
+
 def make_case(name, seed, out):
+    if name in LOST_CASES:
+        make_lost_case(name, seed, out)
+        return
     started = time.time()
     build, check = CASES[name]
     rng = random.Random(f"{name}-{seed}")
@@ -482,9 +597,9 @@ def main():
     parser = argparse.ArgumentParser(description="Write the test cases from the reference model")
     parser.add_argument("--out", default="tests/cases", help="folder of the cases")
     parser.add_argument("--seed", type=int, default=1, help="seed of the pictures")
-    parser.add_argument("--case", action="append", choices=sorted(CASES), help="case to write")
+    parser.add_argument("--case", action="append", choices=sorted([*CASES, *LOST_CASES]), help="case to write")
     arguments = parser.parse_args()
-    for name in arguments.case or list(CASES):
+    for name in arguments.case or [*CASES, *LOST_CASES]:
         make_case(name, arguments.seed, arguments.out)
     return 0
 

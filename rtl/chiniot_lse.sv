@@ -109,6 +109,7 @@ module chiniot_lse #(
   logic [2:0][7:0]   cluster_count;
   logic [2:0][15:0]  replaced;
   logic [2:0][15:0]  dropped;
+  logic [2:0]        lost;
   logic [2:0][19:0]  level;
   logic [2:0]        front_bank;
   logic [2:0]        front_valid;
@@ -143,6 +144,7 @@ module chiniot_lse #(
     .cluster_count(cluster_count),
     .replaced(replaced),
     .dropped(dropped),
+    .lost(lost),
     .level(level),
     .front_bank(front_bank),
     .front_valid(front_valid),
@@ -250,6 +252,7 @@ module chiniot_lse #(
       .cluster_count(cluster_count[c]),
       .replaced(replaced[c]),
       .dropped(dropped[c]),
+      .lost(lost[c]),
       .level(level[c]),
       .front_bank(front_bank[c]),
       .front_valid(front_valid[c])

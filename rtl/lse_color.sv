@@ -45,6 +45,7 @@ module lse_color #(
   output logic [7:0]               cluster_count,
   output logic [15:0]              replaced,
   output logic [15:0]              dropped,
+  output logic                     lost,
   output logic [19:0]              level,
   output logic                     front_bank,
   output logic                     front_valid
@@ -183,7 +184,8 @@ module lse_color #(
     .done(det_done),
     .cluster_count(det_count),
     .replaced(replaced),
-    .dropped(dropped)
+    .dropped(dropped),
+    .lost(lost)
   );
 
   lse_solver u_solve (

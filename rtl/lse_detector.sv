@@ -27,7 +27,8 @@ module lse_detector #(
   output logic         done,
   output logic [7:0]   cluster_count,
   output logic [15:0]  replaced,
-  output logic [15:0]  dropped
+  output logic [15:0]  dropped,
+  output logic         lost
 );
 
   localparam int DEPTH = 8;
@@ -480,6 +481,9 @@ module lse_detector #(
   assign act_append = extract_above & ~extract_full;
   assign act_replace = extract_above & extract_full & extract_larger;
   assign act_drop = extract_above & extract_full & ~extract_larger;
+
+  // flag every replacement and drop that the counters take
+  assign lost = rst_n & ~restart & (state == ACT) & extract_above & extract_full;
 
   // move to the next cell after a drop, an append or a rescan
   always_comb begin

@@ -25,6 +25,7 @@ module lse_regbank (
   input  logic [2:0][7:0]   cluster_count,
   input  logic [2:0][15:0]  replaced,
   input  logic [2:0][15:0]  dropped,
+  input  logic [2:0]        lost,
   input  logic [2:0][19:0]  level,
   input  logic [2:0]        front_bank,
   input  logic [2:0]        front_valid,
@@ -85,7 +86,8 @@ module lse_regbank (
   logic [9:0]   command_addr;
   logic [27:0]  command_wdata;
 
-  logic [1:0]   status;
+  logic [2:0]   status;
+  logic [2:0]   lost_mask;
   logic [8:0]   pair;
   logic [2:0]   colors;
   logic [19:0]  staged;
@@ -113,7 +115,7 @@ module lse_regbank (
   logic [2:0]   memory_pending;
   logic         memory_done;
   logic         finish;
-  logic [1:0]   status_clear;
+  logic [2:0]   status_clear;
   logic [31:0]  read_data;
   logic [127:0] readback_data;
   logic         readback_wide;
@@ -254,6 +256,7 @@ module lse_regbank (
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       drive_loaded <= 1'b0;
+      lost_mask <= '0;
       pair <= '0;
       colors <= '0;
       staged <= '0;
@@ -261,6 +264,7 @@ module lse_regbank (
     end else begin
       if (global_write && offset == REG_CONTROL) begin
         drive_loaded <= command_wdata[0];
+        lost_mask <= command_wdata[3:1];
       end
 
       if (global_write && offset == REG_DRIVE_INDEX) begin
@@ -281,13 +285,13 @@ module lse_regbank (
   end
 
   // sticky status, a new event wins over a clear
-  assign status_clear = (global_write && offset == REG_STATUS) ? command_wdata[1:0] : 2'd0;
+  assign status_clear = (global_write && offset == REG_STATUS) ? command_wdata[2:0] : 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status <= '0;
     end else begin
-      status <= (status & ~status_clear) | {discarded, short_frame};
+      status <= (status & ~status_clear) | {|(lost & ~lost_mask), discarded, short_frame};
     end
   end
 
@@ -368,8 +372,8 @@ module lse_regbank (
     if (global_block) begin
       case (offset)
         REG_ID: read_data = BLOCK_ID;
-        REG_CONTROL: read_data[0] = drive_loaded;
-        REG_STATUS: read_data[1:0] = status;
+        REG_CONTROL: read_data[3:0] = {lost_mask, drive_loaded};
+        REG_STATUS: read_data[2:0] = status;
         REG_FRAMES: read_data[15:0] = frames;
         REG_DRIVE_INDEX: read_data = {13'd0, colors, 7'd0, pair};
         REG_MEM_ADDR: read_data[13:0] = mem_address;

@@ -13,7 +13,7 @@ module lse_tb;
   localparam int FLAT = 255;
   localparam int CASE_LINES = 64;
   localparam int FRAME_SLOTS = 12;
-  localparam int RECTANGLES = 8;
+  localparam int RECTANGLES = 10;
   localparam int REQUEST_SLOTS = 64;
   localparam int ACCEPT_SLOTS = 8;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
@@ -213,6 +213,7 @@ module lse_tb;
   logic [11:0] cfg_wave [3];
   logic [9:0] cfg_fixed [3];
   bit cfg_drive_loaded = 1'b0;
+  logic [2:0] cfg_lost_mask = '0;
   logic [8:0] drive_pair = '0;
   logic [2:0] drive_colors = '0;
   logic [13:0] mem_address = '0;
@@ -223,6 +224,12 @@ module lse_tb;
   bit drive_known [3][256];
   bit status_short = 1'b0;
   bit status_discarded = 1'b0;
+
+  // CLUSTERS_LOST, unknown from the end of the first cell row that loses until the bench knows its cells were judged
+  bit status_lost = 1'b0;
+  bit lost_unknown = 1'b0;
+  bit lost_on_ready = 1'b0;
+  logic [2:0] lost_colors = '0;
 
   // Last complete frame's status, per color
   int status_clusters [3];
@@ -245,12 +252,17 @@ module lse_tb;
       status_level[c] = 0;
     end
     cfg_drive_loaded = 1'b0;
+    cfg_lost_mask = '0;
     drive_pair = '0;
     drive_colors = '0;
     mem_address = '0;
     stage_known = 1'b0;
     status_short = 1'b0;
     status_discarded = 1'b0;
+    status_lost = 1'b0;
+    lost_unknown = 1'b0;
+    lost_on_ready = 1'b0;
+    lost_colors = '0;
     counters_known = 1'b1;
   endfunction
 
@@ -269,9 +281,11 @@ module lse_tb;
     int word;
     if (address == REG_CONTROL) begin
       cfg_drive_loaded = data[0];
+      cfg_lost_mask = data[3:1];
     end else if (address == REG_STATUS) begin
       if (data[0]) status_short = 1'b0;
       if (data[1]) status_discarded = 1'b0;
+      if (data[2]) status_lost = 1'b0;
     end else if (address == REG_DRIVE_INDEX) begin
       drive_pair = data[8:0];
       drive_colors = data[18:16];
@@ -456,10 +470,17 @@ module lse_tb;
   int result_replaced [FRAME_SLOTS][3];
   int result_dropped [FRAME_SLOTS][3];
   int result_level [FRAME_SLOTS][3];
+  int result_row_replaced [FRAME_SLOTS][3][16];
+  int result_row_dropped [FRAME_SLOTS][3][16];
+  int result_first_loss_row [FRAME_SLOTS];
 
   // Test case files
   string case_name = "";
-  logic [35:0] case_frame [PIXELS];
+  logic [36:0] case_frame [PIXELS];
+  int case_pixel_count = 0;
+  int case_first_loss_row = -1;
+  logic [2:0] case_loss_colors = '0;
+  int case_replaced_total = 0;
   logic [43:0] case_regs [2048];
   int case_reg_count = 0;
   logic [11:0] case_lines [CASE_LINES];
@@ -503,26 +524,56 @@ module lse_tb;
     return case_clusters_b[entry];
   endfunction
 
-  // Read one test case folder
-  task automatic load_case(string name);
+  // Read a case's register writes, pixels and status values
+  task automatic read_case_frame(string name);
     string folder;
     folder = {"tests/cases/", name, "/"};
     case_name = name;
     for (int i = 0; i < 2048; i++) case_regs[i] = '1;
-    for (int i = 0; i < CASE_LINES; i++) case_lines[i] = '1;
     for (int i = 0; i < 32; i++) case_status[i] = '1;
+    for (int i = 0; i < PIXELS; i++) case_frame[i] = '1;
+    $readmemh({folder, "regs.hex"}, case_regs);
+    $readmemh({folder, "frame.hex"}, case_frame);
+    $readmemh({folder, "status.hex"}, case_status);
+    case_reg_count = 0;
+    while (case_reg_count < 2048 && case_regs[case_reg_count][43:40] == 4'h0) case_reg_count++;
+    case_pixel_count = 0;
+    while (case_pixel_count < PIXELS && case_frame[case_pixel_count][36] == 1'b0) case_pixel_count++;
+    case_status_count = 0;
+    while (case_status_count < 32 && case_status[case_status_count][43:40] == 4'h0) case_status_count++;
+
+    // A frame that replaces or drops a cell loses it no earlier than at the end of cell row 7, the 256th cell
+    case_first_loss_row = -1;
+    case_loss_colors = '0;
+    case_replaced_total = 0;
+    for (int i = 0; i < case_status_count; i++) begin
+      if (case_status[i][41:36] != 6'd0 && case_status[i][35:32] == 4'(OFFSET_REPLACED)) begin
+        case_replaced_total += int'(case_status[i][15:0]);
+      end
+      if (case_status[i][41:36] != 6'd0 && (case_status[i][35:32] == 4'(OFFSET_REPLACED)
+          || case_status[i][35:32] == 4'(OFFSET_DROPPED)) && case_status[i][15:0] != 16'd0) begin
+        case_first_loss_row = 7;
+        case_loss_colors[int'(case_status[i][37:36]) - 1] = 1'b1;
+      end
+      if (case_status[i][41:32] == REG_STATUS && case_status[i][2]) case_first_loss_row = 7;
+    end
+  endtask
+
+  // Read one test case folder
+  task automatic load_case(string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    read_case_frame(name);
+    for (int i = 0; i < CASE_LINES; i++) case_lines[i] = '1;
     for (int i = 0; i < 16; i++) begin
       case_clusters_r[i] = '1;
       case_clusters_g[i] = '1;
       case_clusters_b[i] = '1;
     end
-    $readmemh({folder, "regs.hex"}, case_regs);
-    $readmemh({folder, "frame.hex"}, case_frame);
     $readmemh({folder, "lines.hex"}, case_lines);
     $readmemh({folder, "expect_r.hex"}, case_expect_r);
     $readmemh({folder, "expect_g.hex"}, case_expect_g);
     $readmemh({folder, "expect_b.hex"}, case_expect_b);
-    $readmemh({folder, "status.hex"}, case_status);
     $readmemh({folder, "clusters_r.hex"}, case_clusters_r);
     $readmemh({folder, "clusters_g.hex"}, case_clusters_g);
     $readmemh({folder, "clusters_b.hex"}, case_clusters_b);
@@ -532,18 +583,42 @@ module lse_tb;
     $readmemh({folder, "lens_r.hex"}, case_lens_r);
     $readmemh({folder, "lens_g.hex"}, case_lens_g);
     $readmemh({folder, "lens_b.hex"}, case_lens_b);
-    case_reg_count = 0;
-    while (case_reg_count < 2048 && case_regs[case_reg_count][43:40] == 4'h0) case_reg_count++;
     case_line_count = 0;
     while (case_line_count < CASE_LINES && case_lines[case_line_count][11] == 1'b0) case_line_count++;
-    case_status_count = 0;
-    while (case_status_count < 32 && case_status[case_status_count][43:40] == 4'h0) case_status_count++;
     $display("case %s: %0d register writes, %0d lines, %0d status values", name, case_reg_count,
              case_line_count, case_status_count);
     if (case_line_count == 0 || case_lines[0] != 12'd0) begin
       fail("bench: the case's first line is not 0");
     end
+    if (case_pixel_count != PIXELS) begin
+      fail($sformatf("bench: case %s has %0d pixels, not a whole frame", name, case_pixel_count));
+    end
   endtask
+
+  // Read a case that holds only the first cell rows of a frame and the counters after them
+  task automatic load_partial_case(string name);
+    read_case_frame(name);
+    case_line_count = 0;
+    $display("case %s: %0d register writes, %0d pixels, %0d status values", name, case_reg_count,
+             case_pixel_count, case_status_count);
+    if (case_pixel_count == 0 || case_pixel_count % 8192 != 0 || case_pixel_count >= PIXELS) begin
+      fail($sformatf("bench: case %s has %0d pixels, not whole cell rows of a frame", name, case_pixel_count));
+    end
+  endtask
+
+  // Cell row in which a frame first replaces or drops a cell, or -1
+  function automatic int first_loss_row(int frame);
+    if (frame_source[frame] == SOURCE_CASE) return case_first_loss_row;
+    return result_first_loss_row[frame];
+  endfunction
+
+  // Colors that replace or drop a cell anywhere in a frame
+  function automatic logic [2:0] frame_loss_colors(int frame);
+    logic [2:0] colors;
+    if (frame_source[frame] == SOURCE_CASE) return case_loss_colors;
+    for (int c = 0; c < 3; c++) colors[c] = result_replaced[frame][c] + result_dropped[frame][c] > 0;
+    return colors;
+  endfunction
 
   // Pixel of a synthetic frame
   function automatic logic [35:0] synthetic_pixel(int frame, int x, int y);
@@ -612,6 +687,7 @@ module lse_tb;
     int finish;
     longint qx;
     longint qy;
+    result_first_loss_row[frame] = -1;
     for (int c = 0; c < color_count; c++) begin
       for (int i = 0; i < CELLS; i++) begin
         cell_sum[i] = 0;
@@ -652,6 +728,15 @@ module lse_tb;
             end else begin
               if (dropped < 16'hFFFF) dropped++;
             end
+          end
+        end
+
+        // Keep the counts after each cell row
+        if (i % 32 == 31) begin
+          result_row_replaced[frame][c][i / 32] = replaced;
+          result_row_dropped[frame][c][i / 32] = dropped;
+          if (replaced + dropped > 0 && (result_first_loss_row[frame] < 0 || i / 32 < result_first_loss_row[frame])) begin
+            result_first_loss_row[frame] = i / 32;
           end
         end
       end
@@ -810,6 +895,7 @@ module lse_tb;
   int lum_idle_percent = 0;
   bit lum_holding = 1'b0;
   int lum_stalls = 0;
+  longint lum_transfer_edge = 0;
 
   // Stream model
   bit stream_open = 1'b0;
@@ -927,8 +1013,15 @@ module lse_tb;
       return;
     end
     stream_count++;
+
+    // Cells of this row and later ones may set CLUSTERS_LOST from now on
+    if (first_loss_row(open_frame) >= 0 && stream_count == 8192 * (first_loss_row(open_frame) + 1)) begin
+      lost_unknown = 1'b1;
+    end
     if (stream_count == PIXELS) begin
       stream_open = 1'b0;
+      lost_on_ready = first_loss_row(open_frame) >= 0;
+      lost_colors = frame_loss_colors(open_frame);
       frame_last_edge = transfer_edge;
       frames_completed++;
       lum_watch = 1;
@@ -948,7 +1041,7 @@ module lse_tb;
   endfunction
 
   function automatic logic [35:0] job_pixel(int index);
-    if (frame_source[lum_job_frame] == SOURCE_CASE) return case_frame[index];
+    if (frame_source[lum_job_frame] == SOURCE_CASE) return case_frame[index][35:0];
     return synthetic_pixel(lum_job_frame, index % 512, index / 512);
   endfunction
 
@@ -970,6 +1063,7 @@ module lse_tb;
     if (present && lum_ready !== 1'b1 && stream_open) lum_stalls++;
     if (present && lum_ready === 1'b1) begin
       last_activity = now;
+      lum_transfer_edge = now + 1;
       if (!core_reset_active) lum_transfer(lum_sof, now + 1);
       lum_job_sent++;
       lum_holding = 1'b0;
@@ -1199,6 +1293,14 @@ module lse_tb;
         fail("lum_ready rose before the tile map could have been written");
       end
       if (banks.pending_frame != 0) banks.pending_latest = now + 4;
+
+      // The detector has judged every cell of the frame before its allocation ends, and the bench leaves
+      // LOST_MASK unchanged until then
+      if (lost_on_ready) begin
+        if (|(lost_colors & ~cfg_lost_mask)) status_lost = 1'b1;
+        lost_unknown = 1'b0;
+        lost_on_ready = 1'b0;
+      end
     end
   endfunction
 
@@ -1229,6 +1331,7 @@ module lse_tb;
   longint reg_free_edge = -1;
   realtime ack_time = 0;
   bit request_raised = 1'b0;
+  longint raise_reg_edge = 0;
 
   function automatic void reg_monitor_step();
     logic ack;
@@ -1306,6 +1409,7 @@ module lse_tb;
           monitor_rises = 0;
           access_read = !write;
           request_raised = 1'b1;
+          raise_reg_edge = reg_edge_count;
           waited = 0;
           while (!reg_reset_active && reg_ack !== 1'b1 && waited < 4000) begin
             reg_slot();
@@ -1558,7 +1662,16 @@ module lse_tb;
   endtask
 
   task automatic check_status_register();
-    expect_register(REG_STATUS, {30'd0, status_discarded, status_short}, "STATUS");
+    logic [31:0] value;
+    if (!lost_unknown) begin
+      expect_register(REG_STATUS, {29'd0, status_lost, status_discarded, status_short}, "STATUS");
+    end else begin
+      read_register(REG_STATUS, value);
+      if ((value & 32'hFFFF_FFFB) !== {30'd0, status_discarded, status_short}) begin
+        fail($sformatf("STATUS (0x002): read 0x%08h, expected 0x%08h with CLUSTERS_LOST still open", value,
+                       {30'd0, status_discarded, status_short}));
+      end
+    end
   endtask
 
   // Set the configuration used by the synthetic frames
@@ -1836,9 +1949,26 @@ module lse_tb;
     check_status_register();
   endtask
 
+  // Compare REPLACED and DROPPED of every color with the case
+  task automatic check_case_counters(string what);
+    for (int i = 0; i < case_status_count; i++) begin
+      if (case_status[i][41:36] != 6'd0 && (case_status[i][35:32] == 4'(OFFSET_REPLACED)
+          || case_status[i][35:32] == 4'(OFFSET_DROPPED))) begin
+        expect_register(case_status[i][41:32], case_status[i][31:0], {"case counter ", what});
+      end
+    end
+  endtask
+
   task automatic run_case_only(string name);
     load_case(name);
     case_frame_and_lines(16, 8, 17, 1'b1);
+
+    // Clearing CLUSTERS_LOST leaves the counts of the frame that set it
+    if (case_first_loss_row >= 0) begin
+      write_register(REG_STATUS, 32'h4);
+      check_status_register();
+      check_case_counters("after clearing CLUSTERS_LOST");
+    end
 
     // A new frame clears the per-frame counters but keeps CLUSTERS
     frame_source[2] = SOURCE_CASE;
@@ -1848,6 +1978,364 @@ module lse_tb;
       expect_register(color_address(c, OFFSET_DROPPED), 0, {color_name(c), " DROPPED after lum_sof"});
     end
     check_status_register();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Lost clusters
+
+  // Stream a case's first cell rows, in which one color replaces and drops cells
+  task automatic lost_case(string name);
+    load_partial_case(name);
+    frame_source[3] = SOURCE_CASE;
+    apply_case_registers();
+    $display("streaming the first %0d cell rows of case %s", case_pixel_count / 8192, name);
+    stream(3, 0, case_pixel_count, 1'b1, 0);
+
+    // Wait out the last row's rescans, 255 reads for each replacement
+    cycle(2000 + 300 * case_replaced_total);
+    $display("checking the counters and STATUS of case %s, then clearing CLUSTERS_LOST", name);
+    if (case_first_loss_row >= 0) begin
+      if (|(case_loss_colors & ~cfg_lost_mask)) status_lost = 1'b1;
+      lost_unknown = 1'b0;
+    end
+    check_case_counters("after the cell rows");
+    check_status_register();
+
+    // Clear CLUSTERS_LOST alone, which leaves SHORT_FRAME and the counts until the next lum_sof
+    write_register(REG_STATUS, 32'h4);
+    check_status_register();
+    check_case_counters("after clearing CLUSTERS_LOST");
+  endtask
+
+  localparam int SWEEP_COLOR = 1;
+  localparam int SWEEP_CELL = 0;
+  localparam int SWEEP_LOW = -25;
+
+  // Green fills its list with exactly 255 cells, judges one more below threshold at the end of row 7, then
+  // drops one cell in each later row
+  function automatic void define_sweep_frame(int frame);
+    clear_frame(frame, 36'h0C0_0C0_0C0);
+    add_rectangle(frame, 0, 0, 512, 128, 36'h0C0_200_0C0);
+    add_rectangle(frame, 496, 112, 512, 128, 36'h0C0_0C0_0C0);
+    add_rectangle(frame, 16 * SWEEP_CELL, 128, 16 * SWEEP_CELL + 16, 256, 36'h0C0_180_0C0);
+  endfunction
+
+  function automatic int common_divisor(int a, int b);
+    int rest;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  // Both clocks return to the same phase every sweep_reg_step reg_clk edges, which are sweep_clk_step clk edges
+  longint sweep_reg_edge = 0;
+  longint sweep_clk_edge = 0;
+  int sweep_reg_step = 1;
+  int sweep_clk_step = 1;
+
+  // Send the last pixel of a cell row offset clk edges before the reference edge of a phase period, and raise a
+  // register access at that period's reg_clk edge. Trials with the same offset therefore place the access at the
+  // same distance from the row's drop, whatever the latency of the register port and of the detector.
+  task automatic sweep_trial(int frame, int row, int period, int offset, bit write, logic [9:0] address,
+                             logic [31:0] value, output logic [31:0] data);
+    longint slot;
+    longint target;
+    slot = sweep_reg_edge + longint'(sweep_reg_step) * period;
+    target = sweep_clk_edge + longint'(sweep_clk_step) * period - longint'(offset);
+    data = '0;
+    fork
+      begin
+        while (edge_count < target - 2) cycle();
+        start_lum_job(frame, 8192 * row + 8191, 1, 1'b0, 0);
+        while (lum_job_active) cycle();
+      end
+      begin
+        while (reg_edge_count < slot - 1) reg_slot();
+        if (write) write_register(address, value);
+        else read_register(address, data);
+      end
+    join
+    if (lum_transfer_edge != target) begin
+      fail($sformatf("bench: the last pixel of row %0d went at cycle %0d, not %0d", row, lum_transfer_edge, target));
+    end
+    if (raise_reg_edge != slot) begin
+      fail($sformatf("bench: the access of row %0d was raised at reg_clk edge %0d, not %0d", row, raise_reg_edge, slot));
+    end
+    cycle(400);
+  endtask
+
+  // First phase period whose trial lies at least 64 clk edges and 3 reg_clk edges ahead
+  function automatic int sweep_period(int period, int offset);
+    while (sweep_clk_edge + longint'(sweep_clk_step) * period - longint'(offset) < edge_count + 64
+           || sweep_reg_edge + longint'(sweep_reg_step) * period < reg_edge_count + 3) begin
+      period++;
+    end
+    return period;
+  endfunction
+
+  // First offset at which a read sees the drop, as the sweep found it
+  int sweep_first_seen = 0;
+
+  // Locate the cycle of a drop by reads of DROPPED, then clear CLUSTERS_LOST in that cycle and in the next
+  task automatic lost_sweep(int frame);
+    int low;
+    int high;
+    int offset;
+    int period;
+    int row;
+    int dropped_before;
+    int dropped_after;
+    bit clear;
+    bit expected;
+    logic [31:0] data;
+    string seen;
+    define_sweep_frame(frame);
+    for (int c = 0; c < color_count; c++) begin
+      write_register(color_address(c, OFFSET_BASE), 32'h100);
+      write_register(color_address(c, OFFSET_THRESHOLD), 32'h4000);
+    end
+    build_synthetic(frame);
+    sweep_reg_step = period_ps / common_divisor(period_ps, reg_period_ps);
+    sweep_clk_step = reg_period_ps / common_divisor(period_ps, reg_period_ps);
+
+    // Take the reference edges
+    @(posedge reg_clk);
+    #1ps;
+    sweep_reg_edge = reg_edge_count;
+    sweep_clk_edge = edge_count;
+    cycle();
+
+    // A list filled to 255 without a loss leaves the bit and the counters at 0
+    $display("streaming cell rows 0 to 7 of frame %0d, %0d clusters in %s", frame, result_clusters[frame][SWEEP_COLOR],
+             color_name(SWEEP_COLOR));
+    stream(frame, 0, 8 * 8192, 1'b1, 0);
+    fork
+      stream(frame, 8 * 8192, 8191, 1'b0, 0);
+      begin
+        cycle(3000);
+        check_status_register();
+        for (int c = 0; c < color_count; c++) begin
+          expect_register(color_address(c, OFFSET_REPLACED), 0, {color_name(c), " REPLACED with a full list"});
+          expect_register(color_address(c, OFFSET_DROPPED), 0, {color_name(c), " DROPPED with a full list"});
+        end
+      end
+    join
+
+    // Five reads halve the window of offsets, then two clears go at the drop's cycle and the one after. Row 15
+    // is left out, because lum_ready may fall in any other cycle while the frame's last pixel is awaited.
+    low = SWEEP_LOW - 1;
+    high = SWEEP_LOW + 31;
+    period = 0;
+    for (int trial = 0; trial < 7; trial++) begin
+      row = 8 + trial;
+      if (trial > 0) stream(frame, 8192 * row, 8191, 1'b0, 0);
+      clear = trial >= 5;
+      offset = trial < 5 ? low + (high - low) / 2 : (trial == 5 ? high - 1 : high);
+      period = sweep_period(period, offset);
+      dropped_before = result_row_dropped[frame][SWEEP_COLOR][row - 1];
+      dropped_after = result_row_dropped[frame][SWEEP_COLOR][row];
+      if (dropped_after != dropped_before + 1) begin
+        fail($sformatf("bench: row %0d of frame %0d does not drop exactly one cell", row, frame));
+      end
+      sweep_trial(frame, row, period, offset, clear, clear ? REG_STATUS : color_address(SWEEP_COLOR, OFFSET_DROPPED),
+                  32'h4, data);
+
+      if (!clear) begin
+        seen = data == dropped_after ? "after" : "before";
+        $display("  row %0d, offset %0d: DROPPED reads %0d, %s the drop", row, offset, data, seen);
+        if (data == dropped_after) high = offset;
+        else if (data == dropped_before) low = offset;
+        else fail($sformatf("%s DROPPED read %0d in row %0d, expected %0d or %0d", color_name(SWEEP_COLOR), data, row,
+                            dropped_before, dropped_after));
+        expected = 1'b1;
+      end else begin
+        // A clear in the drop's own cycle leaves the bit set, one a cycle later clears it
+        expected = offset < high;
+        seen = expected ? "in the cycle of the drop" : "a cycle after the drop";
+        $display("  row %0d, offset %0d: clear %s", row, offset, seen);
+      end
+      if (trial == 4) begin
+        if (low == SWEEP_LOW - 1 || high == SWEEP_LOW + 31) begin
+          fail($sformatf("bench: DROPPED changes at no offset from %0d to %0d", SWEEP_LOW + 1, SWEEP_LOW + 30));
+        end
+        $display("  the read sees the drop from offset %0d on", high);
+        sweep_first_seen = high;
+      end
+      status_lost = expected;
+      lost_unknown = 1'b0;
+      lost_on_ready = 1'b0;
+      expect_register(REG_STATUS, {29'd0, status_lost, status_discarded, status_short},
+                      clear ? {"STATUS after a clear ", seen} : "STATUS after a drop");
+    end
+  endtask
+
+  task automatic run_clusters_lost();
+    $display("CLUSTERS_LOST: frames that lose cells in one color at a time");
+    lost_case("lost_red");
+    lost_case("lost_green");
+    lost_case("lost_blue");
+    $display("CLUSTERS_LOST: a full list without loss, then clears swept across single drops");
+    lost_sweep(10);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Lost-cluster mask
+
+  // Every list fills with exactly 255 cells in rows 0 to 7. Red then replaces and drops a cell in row 8 and
+  // replaces one in row 9, green does the same in rows 10 and 11 and blue in rows 12 and 13, and all three
+  // replace and drop in row 14.
+  function automatic void define_mask_frame(int frame);
+    logic [35:0] replace;
+    logic [35:0] drop;
+    clear_frame(frame, 36'h0C0_0C0_0C0);
+    add_rectangle(frame, 0, 0, 512, 128, 36'h200_200_200);
+    add_rectangle(frame, 496, 112, 512, 128, 36'h0C0_0C0_0C0);
+    for (int c = 0; c < 3; c++) begin
+      replace = 36'h0C0_0C0_0C0;
+      drop = 36'h0C0_0C0_0C0;
+      replace[35 - 12 * c -: 12] = 12'h300;
+      drop[35 - 12 * c -: 12] = 12'h180;
+      add_rectangle(frame, 32 * c, 128 + 32 * c, 32 * c + 16, 160 + 32 * c, replace);
+      add_rectangle(frame, 32 * c + 16, 128 + 32 * c, 32 * c + 32, 144 + 32 * c, drop);
+    end
+    add_rectangle(frame, 96, 224, 112, 240, 36'h300_300_300);
+    add_rectangle(frame, 112, 224, 128, 240, 36'h180_180_180);
+  endfunction
+
+  // Stream the mask frame a cell row at a time, each row under its own LOST_MASK
+  task automatic lost_mask_rows(int frame);
+    logic [2:0] masks [7];
+    logic [2:0] expected_losing [7];
+    logic [2:0] losing;
+    logic [31:0] control;
+    bit loaded;
+    int lost_cells;
+    int judged;
+    masks = '{3'b001, 3'b110, 3'b010, 3'b101, 3'b100, 3'b011, 3'b111};
+    expected_losing = '{3'b001, 3'b001, 3'b010, 3'b010, 3'b100, 3'b100, 3'b111};
+    loaded = cfg_drive_loaded;
+    define_mask_frame(frame);
+    build_synthetic(frame);
+    $display("streaming cell rows 0 to 7 of frame %0d, %0d, %0d and %0d clusters", frame,
+             result_clusters[frame][0], result_clusters[frame][1], result_clusters[frame][2]);
+    stream(frame, 0, 8 * 8192, 1'b1, 0);
+
+    for (int row = 8; row < 15; row++) begin
+      // Set the row's mask, with a write of all ones in row 14
+      control = row == 14 ? 32'hFFFF_FFFF : {28'd0, masks[row - 8], loaded};
+      write_register(REG_CONTROL, control);
+      expect_register(REG_CONTROL, control & 32'hF, row == 14 ? "CONTROL after a write of all ones" : "CONTROL");
+
+      // Wait until the row is judged, 2,000 cycles and 300 for each replacement
+      losing = '0;
+      judged = 2000;
+      for (int c = 0; c < color_count; c++) begin
+        lost_cells = result_row_replaced[frame][c][row] + result_row_dropped[frame][c][row]
+                     - result_row_replaced[frame][c][row - 1] - result_row_dropped[frame][c][row - 1];
+        losing[c] = lost_cells > 0;
+        judged += 300 * (result_row_replaced[frame][c][row] - result_row_replaced[frame][c][row - 1]);
+      end
+      if (losing != expected_losing[row - 8]) begin
+        fail($sformatf("bench: row %0d of frame %0d loses cells in colors %03b, not %03b", row, frame, losing,
+                       expected_losing[row - 8]));
+      end
+      stream(frame, 8192 * row, 8192, 1'b0, 0);
+      cycle(judged);
+      if (|(losing & ~cfg_lost_mask)) status_lost = 1'b1;
+      lost_unknown = 1'b0;
+      $display("  row %0d: colors %03b lose cells under LOST_MASK %03b, CLUSTERS_LOST expected %0d", row, losing,
+               cfg_lost_mask, status_lost);
+      check_status_register();
+      for (int c = 0; c < color_count; c++) begin
+        expect_register(color_address(c, OFFSET_REPLACED), result_row_replaced[frame][c][row],
+                        {color_name(c), " REPLACED under a mask"});
+        expect_register(color_address(c, OFFSET_DROPPED), result_row_dropped[frame][c][row],
+                        {color_name(c), " DROPPED under a mask"});
+      end
+
+      // A set bit stays set when its color is masked, and a clear still clears it
+      if (status_lost) begin
+        write_register(REG_CONTROL, {28'd0, 3'b111, loaded});
+        check_status_register();
+        write_register(REG_STATUS, 32'h4);
+        check_status_register();
+      end
+    end
+    write_register(REG_CONTROL, {31'd0, loaded});
+    expect_register(REG_CONTROL, {31'd0, loaded}, "CONTROL with the mask back at 0");
+    write_register(REG_STATUS, 32'h4);
+    check_status_register();
+  endtask
+
+  // On the sweep's frame, write LOST_MASK one edge before a green drop and at the drop's own edge, each way
+  task automatic lost_mask_edges(int frame);
+    int offset;
+    int period;
+    int row;
+    int dropped_before;
+    int dropped_after;
+    bit loaded;
+    bit write;
+    bit expected;
+    logic [2:0] mask;
+    logic [31:0] data;
+    string what;
+    loaded = cfg_drive_loaded;
+    $display("streaming cell rows 0 to 8 of frame %0d, the drop seen from offset %0d on", frame, sweep_first_seen);
+    stream(frame, 0, 8 * 8192, 1'b1, 0);
+    stream(frame, 8 * 8192, 8191, 1'b0, 0);
+
+    // Two reads check that the drop's cycle is where the sweep found it, then four mask writes follow
+    period = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      row = 8 + trial;
+      if (trial > 0) stream(frame, 8192 * row, 8191, 1'b0, 0);
+      write = trial >= 2;
+      offset = sweep_first_seen - (trial == 1 ? 0 : (trial == 2 || trial == 3 ? 2 : 1));
+      mask = trial % 2 == 0 ? 3'(1 << SWEEP_COLOR) : 3'b000;
+      period = sweep_period(period, offset);
+      dropped_before = result_row_dropped[frame][SWEEP_COLOR][row - 1];
+      dropped_after = result_row_dropped[frame][SWEEP_COLOR][row];
+      if (dropped_after != dropped_before + 1) begin
+        fail($sformatf("bench: row %0d of frame %0d does not drop exactly one cell", row, frame));
+      end
+      if (write && cfg_lost_mask == mask) fail("bench: the mask write changes nothing");
+      sweep_trial(frame, row, period, offset, write, write ? REG_CONTROL : color_address(SWEEP_COLOR, OFFSET_DROPPED),
+                  {28'd0, mask, loaded}, data);
+
+      if (!write) begin
+        // The drop lands at the same edge as in the sweep
+        $display("  row %0d, offset %0d: DROPPED reads %0d", row, offset, data);
+        if (data != (trial == 0 ? dropped_before : dropped_after)) begin
+          fail($sformatf("%s DROPPED read %0d at offset %0d, expected %0d, so the drop moved since the sweep",
+                         color_name(SWEEP_COLOR), data, offset, trial == 0 ? dropped_before : dropped_after));
+        end
+        expected = 1'b1;
+      end else begin
+        // A mask written at the drop's edge acts from the next edge on, so the drop sees the old mask
+        expected = trial < 4 ? mask == 3'b000 : mask != 3'b000;
+        what = trial < 4 ? "an edge before the drop" : "at the drop's edge";
+        $display("  row %0d, offset %0d: LOST_MASK %03b written %s", row, offset, mask, what);
+      end
+      status_lost = expected;
+      lost_unknown = 1'b0;
+      lost_on_ready = 1'b0;
+      expect_register(REG_STATUS, {29'd0, status_lost, status_discarded, status_short},
+                      write ? $sformatf("STATUS after LOST_MASK %03b written %s", mask, what) : "STATUS after a drop");
+      expect_register(color_address(SWEEP_COLOR, OFFSET_DROPPED), dropped_after, "DROPPED after the trial");
+      write_register(REG_STATUS, 32'h4);
+      check_status_register();
+    end
+  endtask
+
+  task automatic run_lost_mask();
+    $display("LOST_MASK: each color masked, then unmasked, while it alone loses cells");
+    lost_mask_rows(11);
+    $display("LOST_MASK: written an edge before a drop and at the drop's edge");
+    lost_mask_edges(10);
   endtask
 
   // Random stalls on both streams, with register traffic beside them
@@ -1924,7 +2412,7 @@ module lse_tb;
   // Register port run
 
   function automatic logic [31:0] register_mask(logic [9:0] address);
-    if (address == REG_CONTROL) return 32'h1;
+    if (address == REG_CONTROL) return 32'hF;
     if (address == REG_DRIVE_INDEX) return 32'h0007_01FF;
     if (address == REG_MEM_ADDR) return 32'h3FFF;
     if (address[9:6] == 4'd0 && address[5:4] != 2'd0) begin
@@ -1946,8 +2434,11 @@ module lse_tb;
     int c;
     known = 1'b1;
     if (address == REG_ID) return ID_VALUE;
-    if (address == REG_CONTROL) return {31'd0, cfg_drive_loaded};
-    if (address == REG_STATUS) return {30'd0, status_discarded, status_short};
+    if (address == REG_CONTROL) return {28'd0, cfg_lost_mask, cfg_drive_loaded};
+    if (address == REG_STATUS) begin
+      known = !lost_unknown;
+      return {29'd0, status_lost, status_discarded, status_short};
+    end
     if (address == REG_FRAMES) return banks.frames & 32'hFFFF;
     if (address == REG_DRIVE_INDEX) return {13'd0, drive_colors, 7'd0, drive_pair};
     if (address == REG_DRIVE_DATA) return 32'h0;
@@ -2856,7 +3347,11 @@ module lse_tb;
 
     case (test_name)
       "workload": run_workload();
-      "full_list": run_case_only("full_list");
+      "full_list": begin
+        run_case_only("full_list");
+        run_clusters_lost();
+        run_lost_mask();
+      end
       "no_clusters": run_case_only("no_clusters");
       "budget_edges": run_case_only("budget_edges");
       "backpressure": run_backpressure();
