@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "reg_clk",
@@ -62,18 +62,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=full_list",
-      "+test=no_clusters",
-      "+test=budget_edges",
-      "+test=backpressure +seed=3",
-      "+test=registers +seed=5",
-      "+test=registers +seed=23 +verilator+rand+reset+2",
-      "+test=reset_sweep +seed=7 +verilator+rand+reset+2",
-      "+test=reset_sweep +seed=29",
-      "+test=reset_traffic +seed=11 +verilator+rand+reset+2",
-      "+test=banks +seed=13",
-      "+test=commits +seed=17"
+      "+test=workload +period_ns=0.800",
+      "+test=full_list +period_ns=0.800",
+      "+test=no_clusters +period_ns=0.800",
+      "+test=budget_edges +period_ns=0.800",
+      "+test=backpressure +seed=3 +period_ns=0.800",
+      "+test=registers +seed=5 +period_ns=0.800",
+      "+test=registers +seed=23 +verilator+rand+reset+2 +period_ns=0.800",
+      "+test=reset_sweep +seed=7 +verilator+rand+reset+2 +period_ns=0.800",
+      "+test=reset_sweep +seed=29 +period_ns=0.800",
+      "+test=reset_traffic +seed=11 +verilator+rand+reset+2 +period_ns=0.800",
+      "+test=banks +seed=13 +period_ns=0.800",
+      "+test=commits +seed=17 +period_ns=0.800"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,7 +9,11 @@ set name chiniot_lse
 set corners {SS TT FF}
 set corner_voltage {SS 0.63 TT 0.70 FF 0.77}
 set modes {func shift}
-set clock_period {func 941 shift 10000}
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  puts "check: FAIL, CORE_PERIOD_PS is not set"
+  exit 2
+}
+set clock_period [list func $::env(CORE_PERIOD_PS) shift 10000]
 set scan_case {func 0 shift 1}
 set obstruction_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set clock_pins {clk reg_clk}

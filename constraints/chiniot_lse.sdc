@@ -12,9 +12,17 @@ if {$mode ni {func shift}} {
   error "LSE_MODE must be func or shift, not $mode"
 }
 
+# Grade: core period and port budgets outside the block
+# The budgets keep the specification's shares of the period, 40% on the north
+# edge and 50% on the south edge.
+set core_period 800
+set north_budget 320
+set south_budget 400
+set register_budget 5000
+
 # Core clock
 if {$mode eq "func"} {
-  create_clock -name clk -period 941 [get_ports clk]
+  create_clock -name clk -period $core_period [get_ports clk]
 } else {
   create_clock -name clk -period 10000 [get_ports clk]
 }
@@ -73,27 +81,27 @@ set west_outputs [get_ports {reg_ack reg_rdata*}]
 
 if {$mode eq "func"} {
   # North edge, luminance input
-  set_input_delay {*}$core_edge -max 376 $north_inputs
+  set_input_delay {*}$core_edge -max $north_budget $north_inputs
   set_input_delay {*}$core_edge -min 0 $north_inputs
-  set_output_delay {*}$core_edge -max 376 $north_outputs
+  set_output_delay {*}$core_edge -max $north_budget $north_outputs
   set_output_delay {*}$core_edge -min 0 $north_outputs
 
   # South edge, phase streams and line requests
-  set_input_delay {*}$core_edge -max 470 $south_inputs
+  set_input_delay {*}$core_edge -max $south_budget $south_inputs
   set_input_delay {*}$core_edge -min 0 $south_inputs
-  set_output_delay {*}$core_edge -max 470 $south_outputs
+  set_output_delay {*}$core_edge -max $south_budget $south_outputs
   set_output_delay {*}$core_edge -min 0 $south_outputs
 
   # West edge, register port
-  set_input_delay {*}$port_edge -max 5000 $west_inputs
+  set_input_delay {*}$port_edge -max $register_budget $west_inputs
   set_input_delay {*}$port_edge -min 0 $west_inputs
-  set_output_delay {*}$port_edge -max 5000 $west_outputs
+  set_output_delay {*}$port_edge -max $register_budget $west_outputs
   set_output_delay {*}$port_edge -min 0 $west_outputs
 
   # Scan chains carry no data while scan_en is low, and shift mode times their ports against its own budget.
   # Here the ports are only bounded to one core cycle, without a hold check.
-  set_max_delay 941 -ignore_clock_latency -from [get_ports scan_in*]
-  set_max_delay 941 -ignore_clock_latency -to [get_ports scan_out*]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
+  set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
 } else {
   # Core-clock ports at the tester
   set shift_inputs [get_ports {lum_valid lum_sof lum_data* phase_*_ready line_*_valid line_*_index* scan_in*}]
@@ -114,15 +122,15 @@ if {$mode eq "func"} {
 # Asynchronous resets
 # Each reset is asserted without a clock and released through its own synchronizer.
 # Its delay to the synchronizer is bounded, and it has no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Register-port crossings
 if {$mode eq "func"} {
   # The two clocks are asynchronous and meet only in the register port, whose handshakes are synchronized and whose data are held.
   # Each crossing is bounded to one core cycle and has no hold check.
-  set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-  set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
   set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 }

@@ -8,7 +8,7 @@ SITE_PITCH = 50.0
 PAD_SIZE = 16.0
 ROWS = (0.25, 0.75)
 NETS = ("VDD", "VSS")
-CONFIG = "signoff/chiniot_lse.toml"
+CONFIG = "signoff/chiniot_lse_fast.toml"
 
 def_path = sys.argv[1]
 text = open(def_path).read()

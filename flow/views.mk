@@ -68,8 +68,9 @@ corner_lib_files = $(subst _SS_,_$(1)_,$(LIB_FILES))
 $(VIEW_NAME)_%.lib: $(FINAL_LAYOUT) $(MODEL_SDC) flow/views_timing.tcl $(VIEWS_COMMON)
 	$(call run_views,flow/views_timing.tcl,$(VIEWS_RUN_DIR)/timing_$*.log,CORNER=$* VIEW_SDC=$(MODEL_SDC) LIB_FILES="$(call corner_lib_files,$*)")
 
-# Check the views against the layout
-VIEWS_CHECK = $(TCLSH) checks/views_check.tcl
+# Check the views against the layout and the design's core period
+CORE_PERIOD_PS := $(shell python3 -c 'import json; print(round(1000 * json.load(open("design.json"))["clocks"][0]["period_ns"]))')
+VIEWS_CHECK = CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(TCLSH) checks/views_check.tcl
 
 views-check:
 	$(VIEWS_CHECK) $(VIEWS_DIR) $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.def

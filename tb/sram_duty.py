@@ -225,7 +225,7 @@ def main():
     design, sources = working_tree()
     top = design['top']
     clock = next(entry for entry in design['clocks'] if entry['port'] == 'clk')
-    frequency_ghz = 1.0625
+    frequency_ghz = 1.0 / clock['period_ns']
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
 

@@ -1,17 +1,10 @@
-include = "signoff/chiniot_lse.limits.toml"
-design = "build/chiniot_lse_metal/design.json"
+include = "signoff/chiniot_lse_fast.limits.toml"
+design = "design.json"
 
 [files]
-synth = "build/chiniot_lse_metal/synth/chiniot_lse.v"
-def = "build/chiniot_lse_metal/layout/final.def"
-gds = "build/chiniot_lse_metal/layout/final.gds"
-
-# The change is in metal alone: release 1.2's cells, fill, pins and outline stay
-[frozen]
-start = "build/chiniot_lse_eco/layout/final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-# Layers that no wire or via of the change touches, as eco/metal_layers.py reports them
-layers = ["M8", "M9", "V7", "V8"]
+synth = "build/chiniot_lse/synth/chiniot_lse.v"
+def = "build/chiniot_lse/layout/final.def"
+gds = "build/chiniot_lse/layout/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,112 @@
+# Earlier releases
+
+# Each release is built from its own tree, taken out of the repository's
+# history into build/releases. The tree carries its own RTL, constraints, flow,
+# limits and sign-off configurations, and build/ holds no lock beside it.
+RELEASE_DIR := build/releases
+RELEASES := 1.0 1.1 1.2 1.3
+
+RELEASE_COMMIT_1.0 := 35b8f8d00fba7c3ee3fd89efad5d249404766eb7
+RELEASE_COMMIT_1.1 := 60afe34b59f8d630d235e077a37fb4fa4e6ee4fc
+RELEASE_COMMIT_1.2 := 8d8614e2b63ddf19bfe5a65721d1c4c380e8acc1
+# Release 1.3's tree is the last commit of the 1.0625 GHz grade. Its layout
+# sources are those of the release commit 33073f8; the commits after it added
+# the run record and the per-flop lines of the clock report.
+RELEASE_COMMIT_1.3 := 114b3fccb4926e0442436d3a265a82658919c835
+
+# Goal, final DEF and its recorded sha256 in each tree
+RELEASE_GOAL_1.0 := gds
+RELEASE_GOAL_1.1 := gds
+RELEASE_GOAL_1.2 := eco-gds
+RELEASE_GOAL_1.3 := metal-gds
+RELEASE_DEF_1.0 := build/chiniot_lse/layout/final.def
+RELEASE_DEF_1.1 := build/chiniot_lse/layout/final.def
+RELEASE_DEF_1.2 := build/chiniot_lse_eco/layout/final.def
+RELEASE_DEF_1.3 := build/chiniot_lse_metal/layout/final.def
+RELEASE_SHA256_1.0 := 95c520180e52399039e0488f189ce70d92de55e6544fd325d7f2012437f50ff5
+RELEASE_SHA256_1.1 := 93b2388b60ce8f3ab68208c0b7e1c65e1f7fc78eaedf1a509ef72fa3cae232c4
+RELEASE_SHA256_1.2 := 71ecfb68d34268f7f381cf851d674956817d54775d1a92e3c64c7229caf6419e
+RELEASE_SHA256_1.3 := f0995ec2b9ab1030a13348318c7607da2bebd335e1d5a97522aa6800bbe229e5
+
+# Run make in a release tree with a clean environment, so that no setting of
+# this grade reaches it
+release_make = env -i HOME="$$HOME" PATH="$$PATH" LANG=C.UTF-8 PYTHON_EXE="$$PYTHON_EXE" PDK_ROOT="$$PDK_ROOT" \
+  make -C $(RELEASE_DIR)/$(1)
+
+.PHONY: $(addprefix release-,$(RELEASES)) signoff-1.3 fold-check fold-check-bad
+
+# Take a release's tree out of the history
+$(RELEASE_DIR)/%/.tree:
+	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release $*: no such release, choose one of $(RELEASES)"; exit 1; }
+	@git cat-file -e $(RELEASE_COMMIT_$*)^{commit} 2>/dev/null || { \
+	  echo "release $*: commit $(RELEASE_COMMIT_$*) is not in this checkout's history;"; \
+	  echo "release $*: clone the repository with its whole history to rebuild release $*"; exit 1; }
+	@rm -rf $(RELEASE_DIR)/$*
+	@mkdir -p $(RELEASE_DIR)/$*
+	git archive $(RELEASE_COMMIT_$*) | tar -x -C $(RELEASE_DIR)/$*
+	@touch $@
+
+# Stop unless a release tree's final DEF has its recorded checksum
+# $(call release_sum,RELEASE)
+define release_sum
+sum=$$(sha256sum $(RELEASE_DIR)/$(1)/$(RELEASE_DEF_$(1)) | cut -d' ' -f1); \
+if [ "$$sum" != "$(RELEASE_SHA256_$(1))" ]; then \
+  echo "release $(1): final DEF sha256 $$sum, not the recorded $(RELEASE_SHA256_$(1))"; exit 1; \
+fi; \
+echo "release $(1): final DEF sha256 $$sum, as recorded"
+endef
+
+# Rebuild one release to its GDS and its recorded checksum
+$(addprefix release-,$(RELEASES)): release-%: $(RELEASE_DIR)/%/.tree
+	@echo "== release $* from commit $(RELEASE_COMMIT_$*) in $(RELEASE_DIR)/$*"
+	$(call release_make,$*) $(RELEASE_GOAL_$*)
+	@$(call release_sum,$*)
+
+# Rebuild releases 1.1, 1.2 and 1.3 and sign release 1.3 off with its own
+# checks, views and release bars, against its own recorded figures
+signoff-1.3: $(RELEASE_DIR)/1.3/.tree
+	@echo "== release 1.3 from commit $(RELEASE_COMMIT_1.3) in $(RELEASE_DIR)/1.3"
+	$(call release_make,1.3) signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS)
+	@$(call release_sum,1.3)
+	@echo "== release 1.3 rebuilt and signed off"
+
+# The folded sources against release 1.3's patched copy, byte for byte. This
+# holds at the commit that folded both changes in, and no longer once the RTL
+# changes for timing, so it stays out of CI.
+FOLD_DIR := build/fold
+FOLD_TREE ?= .
+FOLD_COPY := $(RELEASE_DIR)/1.3/build/chiniot_lse_metal/src
+FOLD_FOLDERS := rtl model tb
+
+# $(call fold_compare,TREE)
+define fold_compare
+files=$$(cd $(FOLD_COPY) && find $(FOLD_FOLDERS) -type f | sort); \
+ours=$$(cd $(1) && find $(FOLD_FOLDERS) -type f | sort); \
+[ "$$files" = "$$ours" ] || { echo "fold-check: FAIL, the file lists differ"; \
+  diff <(echo "$$files") <(echo "$$ours"); exit 1; }; \
+differing=0; \
+for file in $$files; do \
+  cmp -s $(FOLD_COPY)/$$file $(1)/$$file || { echo "fold-check: $$file differs"; differing=$$((differing + 1)); }; \
+done; \
+[ $$differing = 0 ] || { echo "fold-check: FAIL, $$differing of $$(echo "$$files" | wc -w) files differ"; exit 1; }; \
+echo "fold-check: PASS, $$(echo "$$files" | wc -w) files in $(FOLD_FOLDERS) equal release 1.3's patched copy byte for byte"
+endef
+
+$(FOLD_COPY)/.patched: $(RELEASE_DIR)/1.3/.tree
+	$(call release_make,1.3) metal-src
+
+fold-check: SHELL := /bin/bash
+fold-check: $(FOLD_COPY)/.patched
+	@echo "== $(FOLD_TREE) against release 1.3's patched copy"
+	@$(call fold_compare,$(FOLD_TREE))
+
+# The comparison must fail on a copy with one planted difference
+fold-check-bad: SHELL := /bin/bash
+fold-check-bad: $(FOLD_COPY)/.patched
+	@rm -rf $(FOLD_DIR)/bad
+	@mkdir -p $(FOLD_DIR)/bad
+	@cp -r $(FOLD_FOLDERS) $(FOLD_DIR)/bad/
+	@sed -i '0,/status/s/status/status /' $(FOLD_DIR)/bad/rtl/lse_regbank.sv
+	@echo "== a copy with one space added to rtl/lse_regbank.sv"
+	@! ( $(call fold_compare,$(FOLD_DIR)/bad) ) || { echo "fold-check-bad: the planted difference passed"; exit 1; }
+	@echo "fold-check-bad: the planted difference failed, as it must"
