@@ -381,3 +381,41 @@ check-floorplan-spare: $(LAYOUT_DIR)/placed.odb
 	@grep "check: spare cells [1-9][0-9]* used" $(BAD_DIR)/placed_used.log
 	@grep "check: FAIL scan chains: spare_c99_sdfh is on no chain" $(BAD_DIR)/placed_used.log
 	@echo "check: the unused spare flop passed and every broken input failed, as they must"
+
+# Setup timing at SS by path class, on the placed design unless STAGE_DB
+# names another stage
+STAGE_DB ?= $(LAYOUT_DIR)/placed.odb
+PATH_CLASS_DIR ?= $(CHECKS_DIR)/path_classes
+
+# $(call path_classes,LOG,SETTINGS,SCRIPT)
+define path_classes
+{ STAGE_DB=$(STAGE_DB) CLASS_DIR=$(PATH_CLASS_DIR) $(2) $(PNR_RUN) $(or $(3),checks/path_classes.tcl) 2>&1; \
+  echo $$? > $(1).status; } > $(1)
+endef
+
+.PHONY: path-classes path-classes-bad
+
+path-classes: $(STAGE_DB)
+	@mkdir -p $(PATH_CLASS_DIR)
+	@echo "== setup timing by path class on $(STAGE_DB)"
+	@$(call path_classes,$(PATH_CLASS_DIR)/path_classes.log)
+	@grep '^classes:' $(PATH_CLASS_DIR)/path_classes.log || true
+	@[ "$$(cat $(PATH_CLASS_DIR)/path_classes.log.status)" = 0 ] \
+	  || { grep -E '^Error' $(PATH_CLASS_DIR)/path_classes.log; echo "path-classes: FAIL"; exit 1; }
+	@echo "path-classes: worst paths in $(PATH_CLASS_DIR)/path_classes.rpt"
+
+# The report must fail without its database, and with the running-sum
+# registers renamed in a copy of the script
+path-classes-bad: $(STAGE_DB)
+	@mkdir -p $(PATH_CLASS_DIR)/bad
+	@echo "== path classes without a database"
+	@$(call path_classes,$(PATH_CLASS_DIR)/bad/missing.log,STAGE_DB=$(PATH_CLASS_DIR)/bad/missing.odb CLASS_DIR=$(PATH_CLASS_DIR)/bad)
+	@[ "$$(cat $(PATH_CLASS_DIR)/bad/missing.log.status)" != 0 ] || { echo "path-classes-bad: a missing database passed"; exit 1; }
+	@grep "path classes: no database" $(PATH_CLASS_DIR)/bad/missing.log
+	@echo "== path classes with the running-sum registers renamed"
+	@sed 's/u_solve\.sum\*/u_solve.running_sum*/' checks/path_classes.tcl > $(PATH_CLASS_DIR)/bad/renamed.tcl
+	@! cmp -s checks/path_classes.tcl $(PATH_CLASS_DIR)/bad/renamed.tcl || { echo "path-classes-bad: the pattern was not renamed"; exit 1; }
+	@$(call path_classes,$(PATH_CLASS_DIR)/bad/renamed.log,CLASS_DIR=$(PATH_CLASS_DIR)/bad,$(PATH_CLASS_DIR)/bad/renamed.tcl)
+	@[ "$$(cat $(PATH_CLASS_DIR)/bad/renamed.log.status)" != 0 ] || { echo "path-classes-bad: a pattern that matches nothing passed"; exit 1; }
+	@grep "running_sum pattern .* matches no pin" $(PATH_CLASS_DIR)/bad/renamed.log
+	@echo "path-classes-bad: every broken input failed, as it must"

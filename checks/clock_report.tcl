@@ -504,6 +504,26 @@ set lvt_count 0
 set hold_count 0
 set hold_area 0.0
 
+# Unit of a cell by its name: the slice's unit in each color, the top-level
+# unit, or the cells that the tree and the repairs added under names of their own
+proc cell_unit {name} {
+  if {[regexp {^g_color\[([0-9]+)\]\.u_slice\.(u_[a-z_]+)} $name -> color unit]} {
+    return "color $color $unit"
+  }
+  if {[regexp {^g_color\[([0-9]+)\]\.} $name -> color]} {
+    return "color $color slice"
+  }
+  if {[regexp {^(u_[a-z_]+)\.} $name -> unit]} {
+    return $unit
+  }
+  if {[string match spare_* $name]} {
+    return "spare cells"
+  }
+  return "tree, repair and ports"
+}
+set unit_cells [dict create]
+set unit_slvt [dict create]
+
 # Delay cells are barred outside hold repair and the clock tree, and the repair
 # also sizes port and repair buffers to them: every delay cell outside the
 # clock tree counts as a hold buffer
@@ -525,8 +545,11 @@ foreach inst [$block getInsts] {
   }
   incr cell_count
   set cell_area [expr {$cell_area + $area}]
+  set unit [cell_unit [string map {\\ ""} [$inst getName]]]
+  dict incr unit_cells $unit
   if {[string match *_SL $master_name]} {
     incr slvt_count
+    dict incr unit_slvt $unit
   } elseif {[string match *_L $master_name]} {
     incr lvt_count
   }
@@ -560,6 +583,12 @@ puts [format "SLVT cells     %d of %d standard cells = %.2f%% (LVT %.2f%%), limi
   $slvt_count $cell_count $slvt_pct [expr {100.0 * $lvt_count / $cell_count}] $limit(SLVT_LIMIT_PCT) $slvt_verdict]
 if {$slvt_verdict eq "FAIL"} {
   lappend failures "SLVT share"
+}
+puts "SLVT cells by unit"
+foreach unit [lsort [dict keys $unit_cells]] {
+  set slvt [expr {[dict exists $unit_slvt $unit] ? [dict get $unit_slvt $unit] : 0}]
+  puts [format "  %-28s %6d of %6d cells = %6.2f%%" $unit $slvt [dict get $unit_cells $unit] \
+    [expr {100.0 * $slvt / [dict get $unit_cells $unit]}]]
 }
 
 # Report utilization over the core, cells, taps and macros together

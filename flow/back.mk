@@ -59,6 +59,8 @@ export ECO_HOLD_MARGIN = 12
 export ECO_HOLD_ROUNDS = 3
 export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
 export ECO_SETUP_RESERVE = 60
+# Endpoints that the run record lists as open below the hold margin
+export ECO_HOLD_OPEN = runs/hold_open.txt
 
 # Finishing
 export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -83,7 +85,7 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/placed.odb $(SDC_FILE) flow/cts.tcl flow/cl
 $(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/cts.odb $(SDC_FILE) flow/route.tcl flow/clock_trunk.tcl flow/corners.tcl flow/back.mk $(FLOW_COMMON)
 	$(call run_stage,route)
 
-$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/routed.odb $(SDC_FILE) flow/eco.tcl flow/corners.tcl flow/back.mk $(FLOW_COMMON)
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/routed.odb $(SDC_FILE) flow/eco.tcl $(ECO_HOLD_OPEN) flow/corners.tcl flow/back.mk $(FLOW_COMMON)
 	$(call run_stage,eco)
 
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
@@ -114,3 +116,19 @@ picture-clock: doc/clock_trunk.png
 
 doc/clock_trunk.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ PLACED_DEF=$(LAYOUT_DIR)/final.def PICTURE_CLOCK=1 $(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl
+
+# The ECO stage must stop when an endpoint is left below the hold margin and
+# the record does not list it: here no delay cell is allowed at a 40 ps margin
+.PHONY: eco-hold-bad
+ECO_BAD_DIR = $(LAYOUT_DIR)/bad_eco
+
+eco-hold-bad: $(LAYOUT_DIR)/routed.odb
+	@rm -rf $(ECO_BAD_DIR)
+	@mkdir -p $(ECO_BAD_DIR)
+	@ln -s $(abspath $(LAYOUT_DIR)/routed.odb) $(ECO_BAD_DIR)/routed.odb
+	@echo "check: the ECO stage with no round of delay cells at a margin of 40 ps"
+	@! LAYOUT_DIR=$(ECO_BAD_DIR) ECO_HOLD_ROUNDS=0 ECO_HOLD_MARGIN=40 $(PNR_RUN) flow/eco.tcl > $(ECO_BAD_DIR)/eco.log 2>&1 \
+	  || { echo "check: endpoints left below the margin passed"; exit 1; }
+	@grep -m 3 "below the margin and not listed as open" $(ECO_BAD_DIR)/eco.log
+	@grep "are not listed as open" $(ECO_BAD_DIR)/eco.log
+	@echo "check: the endpoints left below the margin failed, as they must"

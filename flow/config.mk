@@ -70,6 +70,13 @@ export COMMON_ZONE_WIDTH = 80
 export TIMING_REWEIGHT_OVERFLOW = 0.3 0.2 0.1
 export SETUP_WNS_TARGET = -47
 
+# Spare cells: clusters of 5 um bins, every register within SPARE_REACH um of
+# a cluster's center
+export SPARE_RADIUS = 26
+export SPARE_BIN = 5
+export SPARE_REACH = 30
+export SPARE_FREE_AREA = 12
+
 # Scan
 export SCAN_CHAINS = 8
 export SCAN_BALANCE_PCT = 10

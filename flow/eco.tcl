@@ -36,11 +36,15 @@ proc narrow_hold_endpoints {margin} {
   return $endpoints
 }
 
-# The worst setup slack at a pin over every scene, in ps
+# The worst setup slack at a pin or port over every scene, in ps
 proc setup_slack {pin} {
+  set endpoint [get_pins -quiet $pin]
+  if {[llength $endpoint] == 0} {
+    set endpoint [get_ports $pin]
+  }
   set worst 1e6
   foreach scene $::corners {
-    foreach path [find_timing_paths -path_delay max -scenes $scene -to [get_pins $pin]] {
+    foreach path [find_timing_paths -path_delay max -scenes $scene -to $endpoint] {
       set worst [expr {min($worst, [$path slack] * 1e12)}]
     }
   }
@@ -91,6 +95,37 @@ set_dont_use $::env(ECO_HOLD_CELL)
 set endpoints [narrow_hold_endpoints $margin]
 puts "eco: $inserted delay cells, [dict size $endpoints] endpoints still below $margin ps"
 report_corners eco
+
+# Stop on an endpoint left below the margin, unless the run record lists it
+# as open. Each line of the list gives an endpoint, then its hold and setup
+# slack in ps as the record states them.
+set listed [dict create]
+set file [open $::env(ECO_HOLD_OPEN)]
+foreach line [split [read $file] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {[llength $line] != 3 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 2]]} {
+    error "eco: unreadable line in $::env(ECO_HOLD_OPEN): $line"
+  }
+  dict set listed [lindex $line 0] [lrange $line 1 2]
+}
+close $file
+set unlisted 0
+foreach pin [lsort [dict keys $endpoints]] {
+  set hold [dict get $endpoints $pin]
+  set setup [setup_slack $pin]
+  if {[dict exists $listed $pin]} {
+    puts [format "eco: %s open as listed, hold %.1f ps, setup %.1f ps" $pin $hold $setup]
+  } else {
+    puts [format "eco: %s below the margin and not listed as open, hold %.1f ps, setup %.1f ps" $pin $hold $setup]
+    incr unlisted
+  }
+}
+if {$unlisted > 0} {
+  error "eco: $unlisted endpoints below $margin ps of hold are not listed as open"
+}
 
 # Collect the new cells and the nets that they touch
 set new_cells {}

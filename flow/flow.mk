@@ -42,7 +42,7 @@ $(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 $(LAYOUT_DIR)/gpl.odb: $(LAYOUT_DIR)/pdn.odb $(SDC_FILE) flow/global_place.tcl flow/scan.tcl $(FLOW_COMMON)
 	$(call run_stage,global_place)
 
-$(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/gpl.odb $(SDC_FILE) flow/place.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/gpl.odb $(SDC_FILE) flow/place.tcl flow/spares.tcl $(FLOW_COMMON)
 	$(call run_stage,place)
 
 # Hold the placed design and the settings to the floorplan and scan targets

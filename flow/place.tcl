@@ -15,6 +15,8 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+source flow/spares.tcl
+check_placement -verbose
 global_connect
 foreach net {VDD VSS} {
   check_power_grid -net $net

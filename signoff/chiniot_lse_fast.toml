@@ -1,10 +1,14 @@
 include = "signoff/chiniot_lse_fast.limits.toml"
 design = "design.json"
 
+# Layout folder, another with -D layout=FOLDER while working
+[vars]
+layout = "build/chiniot_lse/layout"
+
 [files]
 synth = "build/chiniot_lse/synth/chiniot_lse.v"
-def = "build/chiniot_lse/layout/final.def"
-gds = "build/chiniot_lse/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
