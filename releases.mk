@@ -105,7 +105,7 @@ fold-check-bad: SHELL := /bin/bash
 fold-check-bad: $(FOLD_COPY)/.patched
 	@rm -rf $(FOLD_DIR)/bad
 	@mkdir -p $(FOLD_DIR)/bad
-	@cp -r $(FOLD_FOLDERS) $(FOLD_DIR)/bad/
+	@cp -r $(addprefix $(FOLD_TREE)/,$(FOLD_FOLDERS)) $(FOLD_DIR)/bad/
 	@sed -i '0,/status/s/status/status /' $(FOLD_DIR)/bad/rtl/lse_regbank.sv
 	@echo "== a copy with one space added to rtl/lse_regbank.sv"
 	@! ( $(call fold_compare,$(FOLD_DIR)/bad) ) || { echo "fold-check-bad: the planted difference passed"; exit 1; }
