@@ -9,7 +9,9 @@ plan added DR-15 to DR-19, and the plan of release 1.1, which gates the SRAM
 clocks for power, added DR-20 to DR-24. The plan of release 1.2, an ECO on
 release 1.1's layout, added DR-25 to DR-30, and its first layouts showed DR-31
 and DR-32. The plan of release 1.3, a change in metal alone on release 1.2's
-layout, added DR-33 to DR-38. The last column names the testbench
+layout, added DR-33 to DR-38, and the plan of the 1.25 GHz grade, which folds
+both changes into the RTL and lays the block out anew at 800 ps, added DR-39 to
+DR-43. The last column names the testbench
 run, the flow step or the run that covers the row; the testbench's own guide
 lists what each run checks.
 
@@ -212,3 +214,28 @@ lists what each run checks.
      - medium
      - The twice-patched copy's coverage and mutants run in CI, in the background from the start of ``make ci``.
      - CI on a fresh clone and its mutant figures
+   * - DR-39
+     - A byte-for-byte comparison of the folded sources with release 1.3's patched copy, kept in CI, fails at the first RTL change for timing (the register bank holds hunks of both patches and the longest path, ``x_rdata[23]``), and reverse patches from changed RTL no longer give release 1.1's sources or its checksum.
+     - high
+     - The comparison runs once, at the commit that folds both changes in, and is recorded (``make fold-check``, which fails on a planted difference, ``make fold-check-bad``). Each earlier release is built from its own tree out of the history. The lockstep with release 1.3's RTL joins CI once ``rtl/`` differs from it.
+     - the fold record, the release 1.3 rebuild run, CI
+   * - DR-40
+     - The grade's changes (SLVT in repair, spares in the base flow, macro moves, the period variable, ``+period_ns`` in a design description that both grades share) change release 1.1's DEF, so a 1.0625 GHz rebuild stops at its checksum, and release 1.3's bench reports 7.5 Gpix/s against its recorded 6.376.
+     - high
+     - The grade has its own design description, constraint values and flow settings on main. The 1.0625 GHz releases are built only from their own trees, taken from the history into ``build/releases`` (``make release-1.0`` to ``release-1.3``, ``make signoff-1.3``).
+     - the release 1.3 rebuild run, to final DEF f0995ec2
+   * - DR-41
+     - The fold landed alone fails ``signoff lock`` in CI, because no configuration includes the locked 1.25 GHz limits, and an old release tree run beside the project fails the lock on its release 1.1 testbench.
+     - high
+     - The fold lands with the 1.25 GHz configuration, its design description and constraints. Old trees are built under ``build/``, where no lock is seen, and their record says so.
+     - CI on that landing, the release 1.3 rebuild run
+   * - DR-42
+     - The ECO stage leaves an endpoint under its 12 ps hold margin at FF when its setup slack is under the 60 ps reserve, and passes. At 800 ps, SRAM and port paths sit near zero setup and run fast at FF.
+     - high
+     - The stage stops on any endpoint left under the margin unless ``runs/hold_open.txt`` lists it as open with both slacks, and prints both slacks of each (``make eco-hold-bad`` sees it stop).
+     - the release 2.0 run and the ECO stage's log
+   * - DR-43
+     - Scaled from the records, the register-bank read misses 800 ps by about 124 ps, the tile setup's carry chain by about 106 ps, the SRAM gate enables by about 61 ps and ``phase_g_ready`` by about 40 ps. A register stage on each read across the strip and on the tile setup takes the line latency from 14 to 17 cycles against 16.
+     - high
+     - The tile setup is a class of its own in the placed-timing table (``make path-classes``), and the use of the two spare cycles is decided from that table before any RTL change. The table at 800 ps met every class, so no RTL stage was added.
+     - the placed-timing table by class (record "The 1.25 GHz grade, first layout"), the bench's line latency

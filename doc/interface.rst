@@ -16,7 +16,7 @@ Ports
 ======================== ===== ===== ========= ===================== =================================
 Port                     Dir   Bits  Edge      Timed by              Use
 ======================== ===== ===== ========= ===================== =================================
-``clk``                  in    1     north     clock                 core clock, 1.0625 GHz
+``clk``                  in    1     north     clock                 core clock, 1.25 GHz
 ``rst_n``                in    1     north     asynchronous          core reset, active low
 ``lum_valid``            in    1     north     ``clk``               luminance pixel valid
 ``lum_ready``            out   1     north     ``clk``               luminance pixel accepted
@@ -224,12 +224,12 @@ drops from the ``clk`` edge after the one at which the write is performed, so a
 cell replaced or dropped at the edge of the write is judged by the mask from
 before it. Setting a color's bit does not clear a ``CLUSTERS_LOST`` that is
 already set: clear it with a write of 1 to bit 2 once the mask is written. A
-``CONTROL`` read returns the mask in bits 3:1. With the mask at 0, its reset
-value, every register behaves as in release 1.2.
+``CONTROL`` read returns the mask in bits 3:1.
 
-Release 1.2 added ``CLUSTERS_LOST``, as an ECO on the layout of release 1.1, and
-release 1.3 added ``LOST_MASK`` in metal alone on the layout of release 1.2.
-Every other bit and register behaves as in release 1.1.
+Both bits came to the block as changes to its 1.0625 GHz grade:
+``CLUSTERS_LOST`` in release 1.2 and ``LOST_MASK`` in release 1.3. Release 1.1
+had neither, and with the mask at 0, its reset value, every register behaves
+as in release 1.2. The 1.25 GHz grade has both, with the behavior given here.
 ``CLUSTERS`` and ``LEVEL`` change when the detector and the solver finish a
 frame. A configuration register takes effect when it is written. To give a frame
 one configuration, write them while ``lum_ready`` is low after a frame or before

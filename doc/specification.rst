@@ -6,7 +6,9 @@ For each of the red, green and blue lasers it finds the bright regions of the
 target picture, shares that laser's steering budget among them, gives each
 region a set of modulator tiles, and renders the phase pattern of a 4096 x 2048
 phase modulator at 120 Hz. It is a flat ASAP7 block with one core clock of
-1.0625 GHz (941 ps), a 100 MHz register port and 21 SRAMs.
+1.25 GHz (800 ps), a 100 MHz register port and 21 SRAMs. Releases 1.0 to 1.3
+were the block's 1.0625 GHz grade (941 ps), with the same function from
+release 1.3 on, the same outline and the same pins.
 
 What is seen at the ports and registers is given in the interface document. This
 page gives how the block computes its results, so that a reference model can
@@ -263,8 +265,8 @@ during a register access. Their gate opens in the cycle in which an access
 starts and stays open until the bank returns to idle. The handshake state, the
 acknowledge, ``STATUS`` and the memory request stay on ``clk``.
 
-All registers but the two reset synchronizers and the spare flops of release
-1.2 are scanned, in eight chains. The
+All registers but the two reset synchronizers and the unused spare flops are
+scanned, in eight chains. The
 register-clock registers end chain 7 behind a lockup latch. In shift mode the
 tester drives ``clk`` and ``reg_clk`` from one 10 ns source in phase.
 ``scan_mode`` holds both synchronized resets inactive.
@@ -371,10 +373,12 @@ into 2.2% for M8 and M9, 0.5% for via stacks and rails, and 0.3% reserve.
 Timing budget
 -------------
 
-At SS the period leaves 913 ps after 28 ps of setup uncertainty, before 5% OCV
-on cells and nets and 10% on the macros. North inputs arrive 376 ps into the
-cycle and south ones 470 ps, so every port has a register within about 30 um
-of its pin and no logic in front of it. Configuration crosses the strip through
+At SS the period of 800 ps leaves 772 ps after 28 ps of setup uncertainty,
+before 5% OCV on cells and nets and 10% on the macros. North inputs arrive
+320 ps into the cycle and south ones 400 ps, 40% and 50% of the period, so
+every port has a register within about 30 um of its pin and no logic in front
+of it. The constraints take the period and each edge's budget from one
+variable each. Configuration crosses the strip through
 one register stage per slice, and the pixel broadcast through one register
 stage every 110 um or so.
 
@@ -386,27 +390,62 @@ sets. Timing the block flat in the chip can read a few ps less hold inside it
 than timing it alone, so the ECO stage then times the routed design on its
 extracted wires and puts one HB1 delay cell in front of every endpoint that
 meets hold by less than 12 ps, where setup keeps at least 60 ps. It routes only
-the changed nets. Each cell adds 12 to 39 ps at FF (median 14 ps) and 27 to
+the changed nets. An endpoint left under 12 ps, because its setup keeps less
+than 60 ps or three rounds did not lift it, stops the stage unless the run
+record lists it as open with both slacks (``runs/hold_open.txt``). Each cell adds 12 to 39 ps at FF (median 14 ps) and 27 to
 85 ps at SS (median 30 ps). Every endpoint that gets one has at least 60 ps of
 setup before it, and sign-off times setup again afterwards. The margin leaves
 the block about 12 ps of hold at FF on sign-off's parasitics.
 
+The 1.25 GHz grade
+------------------
+
+The 1.25 GHz grade is release 1.3's function laid out anew from the RTL at a
+core period of 800 ps, as a drop-in for the projector line's high-frame-rate
+model: the same ports, outline, pin positions and pin order. Releases 1.2 and
+1.3 made their changes as patches and ECOs on the layout of the release before
+(sections on release 1.2 and release 1.3 below). Both changes are now part of
+the RTL, the reference model and the testbench, so ``CLUSTERS_LOST`` and
+``LOST_MASK`` are registers of the block like any other.
+
+The grade keeps release 1.1's floorplan, clock structure, power grid and flow.
+The period and the port budgets are the constraints' only changes. Laid out
+unchanged at 800 ps, the placed design met setup at SS in every class of path
+with ideal clocks, the worst class (tile setup) by 19.8 ps (record "The 1.25 GHz
+grade, first layout"). The line request therefore keeps its two spare cycles
+(14 of 16), and no path of the RTL changed for timing. Timing repair closes
+every class by sizing and buffering, in RVT and LVT. SLVT is left to synthesis,
+which takes it for about 0.7% of the cells.
+
+Spare cells are sown in the placement stage, as release 1.2 sowed them on its
+routed layout: clusters of the sixteen cells given under release 1.2 below,
+chosen by the same rule, so that every register lies within 30 um of one.
+Their gates and tie nets are kept from timing repair. The spare flops stay
+free for the clock tree builder, and their inputs and clock are tied low.
+
+Earlier releases
+----------------
+
+Releases 1.2 and 1.3 were built from the 1.0625 GHz grade's tree, which the
+repository's history keeps with their patches and layout scripts. This section
+gives how they were made.
+
 Release 1.2
------------
+~~~~~~~~~~~
 
 Release 1.2 is release 1.1's routed layout with one functional change and a
 field of spare cells, both made as an ECO. The RTL, the testbench, the
-constraints and the flow's scripts in the repository stay as they were at
-release 1.1, so that ``make`` still rebuilds that layout, and the build stops
-unless its final DEF has release 1.1's checksum. The change to the RTL, the
-reference model and the testbench is a patch, ``eco/clusters_lost.patch``, which
-``make eco-src`` applies to a copy. The change to the layout is a script of its
+constraints and the flow's scripts of that tree stayed as they were at
+release 1.1, so that ``make`` rebuilt that layout, and the build stopped
+unless its final DEF had release 1.1's checksum. The change to the RTL, the
+reference model and the testbench was a patch, ``eco/clusters_lost.patch``, which
+``make eco-src`` applied to a copy. The change to the layout is a script of its
 own on the routed database. Release 1.2 is signed off with its own
 configuration, which holds the same limits and a table of what the ECO must
 keep.
 
 Lost clusters
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
 ``STATUS.CLUSTERS_LOST`` gathers the replacements and drops of all three colors
 into one bit that firmware can poll. Each detector flags the cycle in which it
@@ -446,7 +485,7 @@ which grows from 1,089 to 1,090 flops, and the ECO rewrites the scan report to
 match.
 
 How the ECO is made
-~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^
 
 ``make eco-layout`` reads release 1.1's final database and removes the fill.
 It adds the patch's cells at the middle of what each connects to, and then the
@@ -469,7 +508,7 @@ fills every gap with the flow's own script, and fill is named by row and site,
 so only the fill in gaps that took a new cell differs.
 
 Spare cells
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 Spare cells let a later change be made in metal alone. A cluster holds one cell
 of each of 16 types, chosen from those that the netlist uses most:
@@ -512,16 +551,16 @@ a cluster's center, and the stage fails if one lies beyond 30 um. Spares switch 
 so they add only leakage.
 
 Release 1.3
------------
+~~~~~~~~~~~
 
 Release 1.3 is release 1.2's routed layout with one functional change made in
 metal alone, from release 1.2's spare cells. No cell is added, removed, moved or
 resized, and the fill stays as it is, so every base layer is release 1.2's.
-As for release 1.2, the repository's RTL, testbench, constraints and flow
-scripts, and release 1.2's files in ``eco/``, stay as they were, and ``make``
-rebuilds release 1.1 and then release 1.2 to their recorded checksums. The
+As for release 1.2, that tree's RTL, testbench, constraints and flow
+scripts, and release 1.2's files in ``eco/``, stayed as they were, and ``make``
+rebuilt release 1.1 and then release 1.2 to their recorded checksums. The
 second change to the RTL, the model and the testbench is ``eco/lost_mask.patch``,
-which ``make metal-src`` applies to a copy of release 1.2's patched sources.
+which ``make metal-src`` applied to a copy of release 1.2's patched sources.
 The change to the layout is ``eco/lost_mask.tcl``, a netlist patch that names
 for every spare it uses the cluster, each pin's old tie and its new net, and
 every pin of an existing cell that moves, beside the RTL line it implements.
@@ -530,7 +569,7 @@ limits and a frozen table that keeps base layers, placement, pins, pin order
 and outline, and the layers M8, M9, V7 and V8, which the change does not touch.
 
 Lost-cluster mask
-~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^
 
 Firmware that steers only some colors, such as a color with a budget of 0 or
 one whose laser is off, finds ``STATUS.CLUSTERS_LOST`` set every frame by the
@@ -545,7 +584,7 @@ write is judged by the mask from before it. Masking a color does not clear a
 port behaves as in release 1.2.
 
 The change in metal
-~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^
 
 The change takes 22 spares from three clusters beside the register bank, c20,
 c04 and c05. Each mask bit is a spare scan flop in the cluster whose flop lies
@@ -611,7 +650,7 @@ bit 1, and an inverter pair those of bit 3. No hold repair was needed: every
 new endpoint keeps at least 22 ps of hold at FF.
 
 How the change is made
-~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^
 
 ``make metal-layout`` stops unless release 1.2's final DEF has its recorded
 checksum. It checks each mask flop's clock leaf and its slew headroom, reads
