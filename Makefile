@@ -77,10 +77,17 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 	$(MAKE) check-floorplan-spare
+	$(MAKE) path-classes
 	$(MAKE) scan-sim FINAL_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) xprop-sim
 	$(MAKE) eq
 	$(MAKE) early
+	$(MAKE) gds
+	$(MAKE) eco-hold-bad
+	$(MAKE) check-targets
+	$(MAKE) scan-sim
+	$(MAKE) views
+	$(MAKE) views-check
 	@echo "== ci passed"
 
 # The 1.25 GHz grade from a clean checkout: layout, whole sign-off, own
@@ -99,6 +106,8 @@ signoff:
 	$(MAKE) scan-sim-bad
 	$(MAKE) xprop-sim
 	$(MAKE) xprop-sim-bad
+	$(MAKE) slvt-hold SPEF_DIR=$(FULL_SIGNOFF_DIR)/parasitics
+	$(MAKE) slvt-hold-bad SPEF_DIR=$(FULL_SIGNOFF_DIR)/parasitics
 	$(MAKE) power-split POWER_TABLE=$(FULL_SIGNOFF_DIR)/power/instances.tsv
 	$(MAKE) power-split-bad
 	$(MAKE) views
@@ -107,3 +116,21 @@ signoff:
 	@echo "== release bars of the 1.25 GHz grade"
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)/$(GRADE).release
 	@echo "== the 1.25 GHz grade signed off with its own checks, views and release bars"
+
+# The grade beside release 1.3: hand-off views and the workload power split,
+# with release 1.3's tree signed off here first (make signoff-1.3). Each split
+# takes its own grade's fixed SRAM power.
+RELEASE13_BUILD := $(RELEASE_DIR)/1.3/build
+RELEASE13_VIEWS := $(RELEASE13_BUILD)/chiniot_lse_metal/views
+RELEASE13_POWER := $(RELEASE13_BUILD)/signoff/metal_full/power/instances.tsv
+
+.PHONY: compare-1.3
+compare-1.3:
+	@for file in $(RELEASE13_VIEWS)/$(DESIGN_NAME).lef $(RELEASE13_POWER); do \
+	  test -f $$file || { echo "compare-1.3: $$file is missing; run make signoff-1.3 first"; exit 1; }; \
+	done
+	$(MAKE) views-compare OLD_VIEWS=$(RELEASE13_VIEWS) NEW_VIEWS=$(VIEWS_DIR) OLD_RELEASE=1.3 NEW_RELEASE=2.0
+	@echo "== workload power of release 1.3, with 1.5 mW for each SRAM"
+	$(MAKE) power-split POWER_TABLE=$(RELEASE13_POWER) SRAM_FIXED_MW=1.5
+	@echo "== workload power of the 1.25 GHz grade"
+	$(MAKE) power-split POWER_TABLE=$(FULL_SIGNOFF_DIR)/power/instances.tsv

@@ -191,10 +191,10 @@ xprop-sim-bad:
 	@grep 'XPROP FAIL' $(XPROP_DIR)/bad.log
 	@echo "xprop-sim-bad: the unknown output failed, as it must"
 
-# Hold at the input ports at one corner in the functional mode, on the final
-# layout and sign-off's parasitics. Shift is left to sign-off, since the
-# timer passes no rising edge through a clock gate whose test enable is held.
+# Hold at the input ports at one corner in the functional and shift modes, on
+# the final layout and sign-off's parasitics
 PORT_HOLD_CORNER ?= FF
+PORT_HOLD_MODES = func shift
 PORT_HOLD = $(OPENROAD) -no_init -no_splash -exit checks/port_hold.tcl
 
 # $(call port_hold,MODE,REPORT,SETTINGS)
@@ -205,12 +205,19 @@ endef
 
 port-hold:
 	@mkdir -p $(CHECKS_DIR)
-	@echo "== input hold at $(PORT_HOLD_CORNER) in the functional mode"
-	@$(call port_hold,func,$(CHECKS_DIR)/port_hold_$(PORT_HOLD_CORNER).rpt)
-	@[ "$$(cat $(CHECKS_DIR)/port_hold_$(PORT_HOLD_CORNER).rpt.status)" = 0 ] || { echo "port-hold: FAIL"; exit 1; }
-	@echo "port-hold: report in $(CHECKS_DIR)/port_hold_$(PORT_HOLD_CORNER).rpt"
+	@failed=""; \
+	for mode in $(PORT_HOLD_MODES); do \
+	  report=$(CHECKS_DIR)/port_hold_$(PORT_HOLD_CORNER)_$$mode.rpt; \
+	  echo "== input hold at $(PORT_HOLD_CORNER) in the $$mode mode"; \
+	  $(call port_hold,$$mode,$$report); \
+	  [ "$$(cat $$report.status)" = 0 ] || failed="$$failed $$mode"; \
+	done; \
+	echo "port-hold: reports in $(CHECKS_DIR)/port_hold_$(PORT_HOLD_CORNER)_*.rpt"; \
+	if [ -n "$$failed" ]; then echo "port-hold: FAIL in$$failed"; exit 1; fi; \
+	echo "port-hold: PASS"
 
-# The report must fail without its parasitics, and on a SPEF cut short at a net
+# The report must fail without its parasitics, on a SPEF cut short at a net, and
+# in the shift mode when scan_en stays held at the clock gates
 port-hold-bad:
 	@mkdir -p $(BAD_DIR)/no_parasitics $(BAD_DIR)/short_parasitics
 	@echo "== input hold without a SPEF"
@@ -223,6 +230,11 @@ port-hold-bad:
 	@{ $(call port_hold,func,$(BAD_DIR)/port_hold_short.rpt,SPEF_DIR=$(BAD_DIR)/short_parasitics); } > /dev/null
 	@[ "$$(cat $(BAD_DIR)/port_hold_short.rpt.status)" != 0 ] || { echo "port-hold-bad: a short SPEF passed"; exit 1; }
 	@grep "FAIL" $(BAD_DIR)/port_hold_short.rpt
+	@echo "== input hold in the shift mode with the case analysis left on scan_en"
+	@{ $(call port_hold,shift,$(BAD_DIR)/port_hold_gated.rpt,SHIFT_SCAN_ENABLE=port); } > /dev/null
+	@[ "$$(cat $(BAD_DIR)/port_hold_gated.rpt.status)" != 0 ] || { echo "port-hold-bad: a shift read with stopped clock gates passed"; exit 1; }
+	@grep -E "^clk +[0-9.]+ +[0-9]+ +[1-9][0-9]* " $(BAD_DIR)/port_hold_gated.rpt
+	@grep "FAIL, [1-9][0-9]* of [0-9]* registers of clk have no rising clock edge in shift mode" $(BAD_DIR)/port_hold_gated.rpt
 	@echo "port-hold-bad: every broken input failed, as it must"
 
 # Workload power by unit from a sign-off run's per-instance table and the
@@ -234,7 +246,8 @@ POWER_TABLE ?= build/signoff/full/power/instances.tsv
 POWER_NETLIST ?=
 comma := ,
 POWER_REFERENCE ?=
-SRAM_FIXED_MW ?= 1.5
+# Each SRAM's fixed power, from the limits of the sign-off configuration
+SRAM_FIXED_MW ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/chiniot_lse_fast.limits.toml", "rb"))["power"]["macro_mw"]["fakeram_256x128"])')
 POWER_SPLIT = python3 checks/power_split.py --fixed-mw $(SRAM_FIXED_MW) $(foreach lef,$(SC_LEF),--lef $(lef))
 
 .PHONY: power-split power-split-bad
@@ -419,3 +432,49 @@ path-classes-bad: $(STAGE_DB)
 	@[ "$$(cat $(PATH_CLASS_DIR)/bad/renamed.log.status)" != 0 ] || { echo "path-classes-bad: a pattern that matches nothing passed"; exit 1; }
 	@grep "running_sum pattern .* matches no pin" $(PATH_CLASS_DIR)/bad/renamed.log
 	@echo "path-classes-bad: every broken input failed, as it must"
+
+# SLVT cells and hold cells on the same endpoints, from the worst setup path at
+# SS and the worst hold path at FF. Each corner is read in a session of its
+# own, the two side by side on two threads each, and the tables are joined.
+SLVT_HOLD = $(OPENROAD) -no_init -no_splash -exit checks/slvt_hold.tcl
+SLVT_HOLD_DIR ?= $(CHECKS_DIR)/slvt_hold
+
+.PHONY: slvt-hold slvt-hold-bad
+
+slvt-hold:
+	@mkdir -p $(SLVT_HOLD_DIR)
+	@rm -f $(SLVT_HOLD_DIR)/paths_*.tsv $(SLVT_HOLD_DIR)/*.status
+	@echo "== worst setup and hold path of every endpoint at SS and at FF"
+	@for corner in SS FF; do \
+	  { CORNER=$$corner DEF=$(FINAL_DEF) SPEF_DIR=$(SPEF_DIR) SLVT_HOLD_DIR=$(SLVT_HOLD_DIR) FLOW_THREADS=2 \
+	    $(SLVT_HOLD) > $(SLVT_HOLD_DIR)/$$corner.log 2>&1; echo $$? > $(SLVT_HOLD_DIR)/$$corner.status; } & \
+	done; wait
+	@for corner in SS FF; do \
+	  grep '^slvt hold' $(SLVT_HOLD_DIR)/$$corner.log; \
+	  [ "$$(cat $(SLVT_HOLD_DIR)/$$corner.status)" = 0 ] || { echo "slvt-hold: FAIL at $$corner"; exit 1; }; \
+	done
+	@echo "== SLVT cells and hold cells on the same endpoints"
+	@{ STEP=join SLVT_HOLD_DIR=$(SLVT_HOLD_DIR) $(SLVT_HOLD) 2>&1; echo $$? > $(SLVT_HOLD_DIR)/join.status; } \
+	  | tee $(SLVT_HOLD_DIR)/slvt_hold.rpt
+	@[ "$$(cat $(SLVT_HOLD_DIR)/join.status)" = 0 ] || { echo "slvt-hold: FAIL"; exit 1; }
+	@echo "slvt-hold: report in $(SLVT_HOLD_DIR)/slvt_hold.rpt"
+
+# The report must fail without its layout, without its parasitics and
+# without the table of one corner
+SLVT_HOLD_BAD_DIR := $(BAD_DIR)/slvt_hold
+
+slvt-hold-bad:
+	@rm -rf $(SLVT_HOLD_BAD_DIR) && mkdir -p $(SLVT_HOLD_BAD_DIR)/no_parasitics
+	@echo "== SLVT and hold report without a layout"
+	@! CORNER=SS DEF=$(SLVT_HOLD_BAD_DIR)/missing.def SPEF_DIR=$(SPEF_DIR) SLVT_HOLD_DIR=$(SLVT_HOLD_BAD_DIR) \
+	  $(SLVT_HOLD) > $(SLVT_HOLD_BAD_DIR)/missing_layout.log 2>&1 || { echo "slvt-hold-bad: a missing layout passed"; exit 1; }
+	@grep "FAIL" $(SLVT_HOLD_BAD_DIR)/missing_layout.log
+	@echo "== SLVT and hold report without a SPEF"
+	@! CORNER=FF DEF=$(FINAL_DEF) SPEF_DIR=$(SLVT_HOLD_BAD_DIR)/no_parasitics SLVT_HOLD_DIR=$(SLVT_HOLD_BAD_DIR) \
+	  $(SLVT_HOLD) > $(SLVT_HOLD_BAD_DIR)/missing_parasitics.log 2>&1 || { echo "slvt-hold-bad: a missing SPEF passed"; exit 1; }
+	@grep "FAIL" $(SLVT_HOLD_BAD_DIR)/missing_parasitics.log
+	@echo "== joining without the SS table"
+	@! STEP=join SLVT_HOLD_DIR=$(SLVT_HOLD_BAD_DIR) $(SLVT_HOLD) > $(SLVT_HOLD_BAD_DIR)/missing_table.log 2>&1 \
+	  || { echo "slvt-hold-bad: a missing table passed"; exit 1; }
+	@grep "FAIL" $(SLVT_HOLD_BAD_DIR)/missing_table.log
+	@echo "slvt-hold-bad: every broken input failed, as it must"

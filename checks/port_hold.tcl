@@ -6,6 +6,7 @@ set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/$top/layout/final.def"}]
 set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : "build/signoff/full/parasitics"}]
 set path_count [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : 20}]
+set scan_enable_case [expr {[info exists ::env(SHIFT_SCAN_ENABLE)] ? $::env(SHIFT_SCAN_ENABLE) : "flops"}]
 set spef_file $spef_dir/$corner.spef
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
@@ -22,8 +23,11 @@ puts "port hold: $top at $corner in $mode mode"
 if {$corner ni {SS TT FF}} {
   fail "CORNER must be SS, TT or FF, not $corner"
 }
-if {$mode ne "func"} {
-  fail "only the functional mode is read, not $mode"
+if {$mode ni {func shift}} {
+  fail "MODE must be func or shift, not $mode"
+}
+if {$scan_enable_case ni {flops port}} {
+  fail "SHIFT_SCAN_ENABLE must be flops or port, not $scan_enable_case"
 }
 
 # Check every input before the long reads
@@ -69,7 +73,48 @@ foreach line [lrange [split $annotation \n] 1 end] {
 }
 set bare_paths 0
 
-# Read the functional constraints with the tree built. One mode per session
+# Move the case analysis on scan_en to the scan flops
+# The timer passes no rising edge through a clock gate whose SE pin is held at 1,
+# so in shift the constraints' case on scan_en is moved to the SE pins of the scan
+# flops as soon as it is set, before the constraints pick the reference pins of
+# their port budgets. The gates then pass the clock, and every flop still shifts.
+set scan_enable_pins {}
+set scan_enable_moved 0
+proc move_scan_enable_case {command code result operation} {
+  lassign $command name value objects
+  if {"scan_en" in [lmap object $objects {get_full_name $object}]} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis $value $::scan_enable_pins
+    set ::scan_enable_moved 1
+  }
+}
+if {$mode eq "shift" && $scan_enable_case eq "flops"} {
+  set scan_enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+  if {[llength $scan_enable_pins] == 0} {
+    fail "no scan flop (SDFH*) has an SE pin"
+  }
+
+  # Stop if scan_en reaches anything but SE pins, which would lose its constant here
+  set nets [list [get_nets scan_en]]
+  set reached 0
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set instance [$pin instance]
+      if {[regexp {^(BUF|HB)} [get_property $instance ref_name]]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $instance -filter "direction == output"]]
+      } elseif {[get_property $pin lib_pin_name] eq "SE"} {
+        incr reached
+      } else {
+        fail "scan_en reaches [get_full_name $pin], which is no SE pin"
+      }
+    }
+  }
+  puts "port hold: scan_en reaches $reached SE pins of scan flops and clock gates"
+  trace add execution set_case_analysis leave move_scan_enable_case
+}
+
+# Read the constraints of the mode with the tree built. One mode per session
 # keeps the reference pins that sign-off picks, because at_mean_arrival
 # measures every scene that is loaded.
 set ::LSE_MODE $mode
@@ -78,14 +123,24 @@ set ::clock_tree_built 1
 if {[catch {read_sdc constraints/$top.sdc} message]} {
   fail "cannot read constraints/$top.sdc: $message"
 }
-puts "port hold: read constraints/$top.sdc"
+puts "port hold: read constraints/$top.sdc in $mode mode"
+if {[llength $scan_enable_pins] > 0} {
+  trace remove execution set_case_analysis leave move_scan_enable_case
+  if {!$scan_enable_moved} {
+    fail "the $mode constraints set no case analysis on scan_en"
+  }
+  puts "port hold: scan_en case analysis moved to the SE pins of [llength $scan_enable_pins] scan flops"
+} elseif {$mode eq "shift"} {
+  puts "port hold: scan_en case analysis left on the port, as the constraints set it"
+}
 
 # Collect the rising-edge register clock pins of a clock, without macros and clock gates
 proc register_clock_pins {clock} {
   set found {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [$pin instance]
-    if {[get_property $cell is_macro]} {
+    # The SRAMs' Liberty views do not mark them as macros, so ask their LEF
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
       continue
     }
     set gate 0
@@ -117,10 +172,13 @@ proc clock_arrival {pin} {
 # Measure each clock's registers and the reference pin of its port budgets
 puts ""
 puts "Register clock arrivals at $corner in $mode mode, midway between early and late, in ps"
-puts "sdc: the mean that the constraints' mean_clock_arrival gives"
-puts [format "%-8s %9s %8s %8s %8s %8s %8s  %s" clock registers mean sdc first last spread "reference pin (midway, early)"]
+puts "sdc: the mean that the constraints' mean_clock_arrival gives; unclocked: registers without a rising clock edge"
+puts [format "%-8s %8s %9s %9s %8s %8s %8s %8s %8s  %s" clock period registers unclocked mean sdc first last spread \
+  "reference pin (midway, early)"]
 set mean_arrival {}
 set reference_early {}
+set clocked {}
+set unclocked {}
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   set words [at_mean_arrival $clock]
   if {[llength $words] != 4} {
@@ -128,7 +186,8 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   }
   set reference [lindex $words 3]
   set midpoints {}
-  foreach pin [register_clock_pins $clock] {
+  set registers [register_clock_pins $clock]
+  foreach pin $registers {
     set arrival [clock_arrival $pin]
     if {[llength $arrival] == 3} {
       lappend midpoints [lindex $arrival 2]
@@ -137,15 +196,26 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   if {[llength $midpoints] == 0} {
     fail "$clock reaches no register"
   }
+  dict set clocked $clock [list [llength $midpoints] [llength $registers]]
+  dict set unclocked $clock [expr {[llength $registers] - [llength $midpoints]}]
   set mean [expr {[tcl::mathop::+ {*}$midpoints] / [llength $midpoints]}]
   set first [tcl::mathfunc::min {*}$midpoints]
   set last [tcl::mathfunc::max {*}$midpoints]
   lassign [clock_arrival $reference] early late middle
   dict set mean_arrival $clock $mean
   dict set reference_early $clock $early
-  puts [format "%-8s %9d %8s %8s %8s %8s %8s  %s (%s, %s)" $clock [llength $midpoints] [ps $mean] \
+  set period [get_property [get_clocks $clock] period]
+  puts [format "%-8s %8.1f %9d %9d %8s %8s %8s %8s %8s  %s (%s, %s)" $clock $period \
+    [llength $registers] [dict get $unclocked $clock] [ps $mean] \
     [format %.1f [mean_clock_arrival $clock]] [ps $first] [ps $last] [ps [expr {$last - $first}]] \
     [get_full_name $reference] [ps $middle] [ps $early]]
+}
+
+# Stop on a register that its clock does not reach with a rising edge, whose paths would go untimed
+dict for {clock count} $unclocked {
+  if {$count > 0} {
+    fail "$count of [lindex [dict get $clocked $clock] 1] registers of $clock have no rising clock edge in $mode mode"
+  }
 }
 
 # Sort the cells of a data path into port buffers, hold buffers and logic
@@ -200,7 +270,7 @@ proc port_distance {port register} {
 proc path_row {end} {
   set port [get_full_name [get_property $end startpoint]]
   set instance [[$end pin] instance]
-  set register [get_full_name $instance]
+  set register [get_full_name [$end pin]]
   set clock [get_name [get_property $end startpoint_clock]]
   set reference [dict get $::reference_early $clock]
   set at_port [[[$end path] start_path] arrival]
@@ -215,16 +285,16 @@ proc path_row {end} {
       break
     }
   }
-  return [format "%-16s %-58s %-8s %6s %6s %6s %7s %7s %6s %6s %6s %8s %6s  %-20s %5s" $port $register $clock \
+  return [format "%-16s %-61s %-8s %6s %6s %6s %7s %7s %6s %6s %6s %8s %6s  %-20s %5s" $port $register $clock \
     [ps $reference] [ps [expr {$at_port - $reference}]] [ps [expr {$arrival - $at_port}]] [ps $arrival] \
     [ps $capture] [ps [expr {$capture_mid - [dict get $::mean_arrival $clock]}]] \
     [ps [expr {$required - $capture - $hold}]] [ps $hold] [ps $required] [ps [$end slack]] \
     [path_cells $end] [port_distance $port $instance]]
 }
 
-set header [format "%-16s %-58s %-8s %6s %6s %6s %7s %7s %6s %6s %6s %8s %6s  %-20s %5s" port register clock \
+set header [format "%-16s %-61s %-8s %6s %6s %6s %7s %7s %6s %6s %6s %8s %6s  %-20s %5s" port "register pin" clock \
   launch input inside arrival capture offset margin hold required slack cells um]
-set legend "launch: reference register, early; input: minimum input delay; inside: port to D; capture: register clock, late;\
+set legend "launch: reference register, early; input: minimum input delay; inside: port to the register pin; capture: register clock, late;\
 offset: capture register midway less the mean; margin: uncertainty less reconvergence credit"
 
 # Report the worst hold paths from the input ports
@@ -268,8 +338,10 @@ puts $header
 foreach row [lsort -real -index 0 [dict values $worst]] {
   puts [lindex $row 1]
 }
+set unchecked_bits 0
 dict for {bus names} $unchecked {
   puts [format "%-16s no hold check on %d of its bits" $bus [llength $names]]
+  incr unchecked_bits [llength $names]
 }
 
 # Stop on a reported path whose wires the SPEF does not annotate
@@ -284,4 +356,12 @@ puts "Worst path at $corner in $mode mode"
 report_checks -path_delay min -from [get_ports $port] -to [get_pins $endpoint] \
   -format full_clock_expanded -fields {capacitance slew fanout} -digits 2
 
+# Summarize the mode
+puts ""
+dict for {clock counts} $clocked {
+  lassign $counts timed total
+  puts [format "port hold %s %s: %d of %d registers of %s clocked" $corner $mode $timed $total $clock]
+}
+puts [format "port hold %s %s: %d of %d input bits without a hold check" $corner $mode $unchecked_bits \
+  [llength [all_inputs -no_clocks]]]
 puts [format "port hold %s %s: worst %s ps from %s to %s" $corner $mode [ps $slack] $port $endpoint]
