@@ -69,9 +69,16 @@ bench:
 	@echo "== design, bench, coverage and mutant checks"
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/$(GRADE).bench
 
-# Checks of every landing
+# Checks of every landing. The bench, coverage and mutants need only the
+# sources, so they run in the background from the start.
+BENCH_LOG := build/bench_ci.log
+BENCH_STATUS := build/bench_ci.status
+
 ci:
-	$(MAKE) bench
+	@mkdir -p build
+	@rm -f $(BENCH_STATUS)
+	@{ $(MAKE) bench SIGNOFF_JOBS=4 > $(BENCH_LOG) 2>&1; echo $$? > $(BENCH_STATUS); } & \
+	  echo "== lock, design, bench, coverage and mutants started in the background, log $(BENCH_LOG)"
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) check-floorplan
@@ -88,6 +95,11 @@ ci:
 	$(MAKE) scan-sim
 	$(MAKE) views
 	$(MAKE) views-check
+	$(MAKE) lockstep-ci
+	@echo "== waiting for the bench"
+	@while [ ! -f $(BENCH_STATUS) ]; do sleep 10; done
+	@cat $(BENCH_LOG)
+	@[ "$$(cat $(BENCH_STATUS))" = 0 ] || { echo "ci: the bench checks failed"; exit 1; }
 	@echo "== ci passed"
 
 # The 1.25 GHz grade from a clean checkout: layout, whole sign-off, own
@@ -95,6 +107,8 @@ ci:
 # figures with runs/signoff.csv, which a run of record has just rewritten.
 signoff:
 	$(MAKE) gds
+	$(MAKE) path-classes
+	$(MAKE) eco-hold-bad
 	@echo "== whole sign-off run of the 1.25 GHz grade"
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(FULL_SIGNOFF_DIR)
 	$(MAKE) check-floorplan
@@ -113,6 +127,7 @@ signoff:
 	$(MAKE) views
 	$(MAKE) views-check
 	$(MAKE) views-check-bad
+	$(MAKE) picture-routed
 	@echo "== release bars of the 1.25 GHz grade"
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)/$(GRADE).release
 	@echo "== the 1.25 GHz grade signed off with its own checks, views and release bars"

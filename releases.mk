@@ -110,3 +110,47 @@ fold-check-bad: $(FOLD_COPY)/.patched
 	@echo "== a copy with one space added to rtl/lse_regbank.sv"
 	@! ( $(call fold_compare,$(FOLD_DIR)/bad) ) || { echo "fold-check-bad: the planted difference passed"; exit 1; }
 	@echo "fold-check-bad: the planted difference failed, as it must"
+
+# Lockstep comparison with release 1.3's RTL, which the fold commit holds as
+# plain sources. The stream comparison pairs each output stream's transfers in
+# order and states any shift in cycles.
+LOCKSTEP_DIR := build/lockstep
+LOCKSTEP_COMMIT := 5d61833eca5e15c167a719535471855283100e95
+LOCKSTEP_REFERENCE := $(LOCKSTEP_DIR)/release-1.3
+LOCKSTEP_FAILING := phase-bit frames-bit write-ack scan-level
+LOCKSTEP_SHIFTED := line-ready-late phase-late
+lockstep_run = python3 tb/lockstep.py --reference $(LOCKSTEP_REFERENCE)
+
+.PHONY: lockstep lockstep-bad lockstep-ci
+
+$(LOCKSTEP_REFERENCE)/.tree:
+	@git cat-file -e $(LOCKSTEP_COMMIT)^{commit} 2>/dev/null || { \
+	  echo "lockstep: commit $(LOCKSTEP_COMMIT) is not in this checkout's history"; exit 1; }
+	@rm -rf $(LOCKSTEP_REFERENCE) && mkdir -p $(LOCKSTEP_REFERENCE)
+	git archive $(LOCKSTEP_COMMIT) design.json rtl tb/models | tar -x -C $(LOCKSTEP_REFERENCE)
+	@touch $@
+
+lockstep: $(LOCKSTEP_REFERENCE)/.tree
+	$(lockstep_run) --compare stream --out $(LOCKSTEP_DIR)/stream
+
+# Every plant must fail both comparisons, but the two late ones, which must
+# pass the stream comparison with their shift stated
+lockstep-bad: $(LOCKSTEP_REFERENCE)/.tree
+	@for plant in $(LOCKSTEP_FAILING) $(LOCKSTEP_SHIFTED); do for compare in cycle stream; do \
+	  log=$(LOCKSTEP_DIR)/$$plant-$$compare.log; \
+	  $(lockstep_run) --plant $$plant --compare $$compare --out $(LOCKSTEP_DIR)/$$plant-$$compare > $$log 2>&1; code=$$?; \
+	  want=1; case " $(LOCKSTEP_SHIFTED) " in *" $$plant "*) [ $$compare = stream ] && want=0;; esac; \
+	  tail -1 $$log; \
+	  [ $$code = $$want ] || { echo "lockstep-bad: $$plant gave exit $$code in the $$compare comparison, not $$want"; exit 1; }; \
+	  [ $$want = 1 ] || grep -Eq 'stream (line|phase)_[rgb]: .* copy b -?[0-9]+ to [1-9][0-9]* clk cycles' $$log \
+	    || { echo "lockstep-bad: $$plant passed without a stated shift"; exit 1; }; \
+	done; done
+	@echo "lockstep-bad: every plant failed, and the two late plants passed the stream comparison with their shift"
+
+# In CI the comparison runs once rtl/ differs from release 1.3's RTL
+lockstep-ci: $(LOCKSTEP_REFERENCE)/.tree
+	@if diff -rq rtl $(LOCKSTEP_REFERENCE)/rtl > /dev/null; then \
+	  echo "lockstep: rtl/ equals release 1.3's RTL file for file, so there is nothing to compare"; \
+	else \
+	  $(MAKE) lockstep; \
+	fi
