@@ -20,10 +20,22 @@ release 1.0         35b8f8d   release      +36.5      0        +11.6 FF 0       
 release 1.1         60afe34   release      +31.2      0        +11.9 FF 0          0      6,969 um2    ``release11.rst``
 release 1.2         8d8614e   release      +30.7      0        +11.9 FF 0          0      7,035 um2    ``release12.rst``
 release 1.3         33073f8   release      +31.2      0        +11.9 FF 0          0      7,035 um2    ``release13.rst``
+fold                5d61833   --           --         --       --       --         --     --           ``fold.rst``
+1.25 GHz, run A     3366662   slack        +30.9      0        +11.4 FF 0          0 (fl) 7,203 um2    ``fast_first.rst``
+1.25 GHz, run B     2d5ee92   slack        +21.5      0        +11.1 FF 0          0      7,266 um2    ``fast_first.rst``
+release 1.3 rebuild 114b3fc   release      +31.2      0        +11.9 FF 0          0      7,035 um2    ``release13_rebuild.rst``
 =================== ========= ============ ========== ======== ======== ========== ====== ============ =================================
 
 Cell area counts standard cells alone, without the 17,697 um2 of macros. The
-DRC count is the sign-off deck's markers beyond those of stock blocks.
+DRC count is the sign-off deck's markers beyond those of stock blocks, or the
+router's own markers where marked (fl). Runs from the fold on are at 800 ps,
+the 1.25 GHz grade, but the release 1.3 rebuild, which is at 941 ps. Stage
+"slack" means that sign-off ran only its slack, electrical and clocks checks
+on the routed layout (run B also its DRC, LVS, IR and power checks).
+
+``hold_open.txt`` lists the endpoints that a run of record leaves under the
+ECO stage's hold margin, each with its hold and setup slack. The ECO stage
+stops on any endpoint under the margin that it does not list. It lists none.
 
 ``signoff.csv`` holds the main figures of release 1.1's layout and of release
 1.2's ECO (rows ``chiniot_lse`` and ``chiniot_lse_eco``), both written by the
