@@ -7,16 +7,137 @@ edge and the modulator drive block on its south edge, and it runs from one
 supply. This guide gives what you need to place the block, connect it, time it,
 power it and test it. The behaviour at the ports is in the interface document.
 
-Every figure on this page comes from the release run of release 1.3 (the run
-record "Release 1.3 run"), on the layout that ``make signoff`` builds from the
-release commit, unless the text names another source. Release 1.3 is release
-1.2's layout with a change in metal alone that adds ``CONTROL.LOST_MASK``, and
-`Changes from release 1.2`_ lists what that changed for you. Release 1.2 was
-release 1.1's layout with an ECO that added ``STATUS`` bit 2 and spare cells
-(`Changes from release 1.1`_), and release 1.1 differed from release 1.0 only
-inside the block, by its clock gates. The ports, pins and outline are those of
-release 1.0, and the behavior at the ports is release 1.0's but for
-``STATUS`` bit 2 and ``CONTROL`` bits 3:1.
+The block comes in two grades with the same function, ports, outline, pin
+positions and pin order. Release 2.0 is the 1.25 GHz grade, laid out anew from
+the RTL, and `The 1.25 GHz grade`_ gives its figures and what differs for you
+from release 1.3. Release 1.3 is the 1.0625 GHz grade, and the rest of this
+page gives its figures, from the release run of release 1.3 (the run record
+"Release 1.3 run"), unless the text names another source. Release 1.3 is
+release 1.2's layout with a change in metal alone that adds
+``CONTROL.LOST_MASK``, and `Changes from release 1.2`_ lists what that changed
+for you. Release 1.2 was release 1.1's layout with an ECO that added ``STATUS``
+bit 2 and spare cells (`Changes from release 1.1`_), and release 1.1 differed
+from release 1.0 only inside the block, by its clock gates. The ports, pins and
+outline are those of release 1.0, and the behavior at the ports is release
+1.0's but for ``STATUS`` bit 2 and ``CONTROL`` bits 3:1.
+
+The 1.25 GHz grade
+------------------
+
+Every figure in this section comes from the release run of release 2.0 (the
+run record "Release 2.0 run"). The grade runs ``clk`` at 1.25 GHz (800 ps) and
+``reg_clk`` at 100 MHz. Its port budgets keep their shares of the period, on
+the assumption that the image pipeline and the drive block are closed at the
+same clock:
+
+============================= ============== ================================= ============================
+Interface                     Mode           Share of the cycle outside        Clock
+============================= ============== ================================= ============================
+North inputs and outputs      functional     320 ps of 800 ps                  ``clk``
+South inputs and outputs      functional     400 ps of 800 ps                  ``clk``
+Register port                 functional     5 ns of 10 ns                     ``reg_clk``
+Scan ports, stream ports      shift          5 ns of 10 ns                     ``clk``, ``reg_clk`` for
+                                                                               ``reg_*`` and ``scan_out[7]``
+============================= ============== ================================= ============================
+
+The budgets count from the mean arrival of each clock at the block's
+registers, as for release 1.3:
+
+======================= ============ ============ ============
+Mean clock arrival      SS           TT           FF
+======================= ============ ============ ============
+``clk`` registers       294.1 ps     224.6 ps     186.1 ps
+``reg_clk`` registers   79.1 ps      57.2 ps      45.4 ps
+======================= ============ ============ ============
+
+The block keeps 11.9 ps of hold at FF at its inputs (``lum_data[1]``) in both
+modes, and 11.1 ps inside (a scan path into
+``g_color[1].u_slice.u_render.g_gen[1].u_pixel.curve[7]``), on sign-off's
+parasitics. Setup keeps 21.5 ps at SS (``phase_r_ready`` into the red output
+FIFO's count). The ECO stage gave every endpoint at least 12 ps of hold at FF
+on the flow's own extraction.
+
+The timing models give the clock tree path from the clock pin to the
+registers at the smallest input slew:
+
+=================== ===================== ===================== =====================
+Clock pin           SS                    TT                    FF
+=================== ===================== ===================== =====================
+``clk``             235.4 to 294.2 ps     181.2 to 225.7 ps     149.0 to 188.6 ps
+``reg_clk``         54.8 to 62.1 ps       41.8 to 48.0 ps       34.3 to 39.8 ps
+=================== ===================== ===================== =====================
+
+The clock report gives, on sign-off's parasitics with the derate, late
+arrivals of 277.8 to 327.4 ps at SS, 212.5 to 250.2 ps at TT and 173.0 to
+209.5 ps at FF for the flops and SRAM clock pins of ``clk``, with 48.0 ps at
+most within an SRAM group. Balance your tree to the models' figures as for
+release 1.3; the insertion is 6 to 9 ps later than release 1.3's at every
+corner.
+
+The workload power at TT is 50.97 mW at 800 ps. Sign-off adds 1.765 mW to
+each SRAM for IR and power, 1.5 mW at one access per cycle of 1.0625 GHz
+scaled to 1.25 GHz, so 37.06 mW of it is that fixed share:
+
+========================== ============ ============
+Unit, mW at TT             Release 1.3  Release 2.0
+========================== ============ ============
+Row stores (3)             0.80         0.84
+Cluster lists (3)          0.42         0.42
+Tile maps (3)              0.44         0.44
+Lens tables (6)            0.82         0.83
+Drive tables (6)           3.64         3.91
+Logic                      3.74         4.31
+Clock tree                 2.72         3.17
+Block's own                12.57        13.91
+Fixed SRAM power           31.50        37.06
+Total                      44.07        50.97
+========================== ============ ============
+
+The release 1.3 column is its own split (1.5 mW a SRAM), from the release 1.3
+rebuild run, which gave the same figures as its release run. The workload runs
+the same frames in 298 us at 800 ps, against 326 us at 941 ps, so the power
+rises with the clock while the run's energy rises only from 14.4 to 15.2 uJ. The static IR drop with 1.765 mW a
+SRAM is 1.26% on VDD and 1.25% on VSS, against 3% per rail. Feed the block as
+for release 1.3, from bumps on its M9 straps.
+
+SLVT cells are 0.69% of the block's cells, 1.64% at most in one unit (the red
+renderer), all from synthesis; timing repair uses RVT and LVT only. Hold
+buffers take 3.26% of the standard-cell area.
+
+For you, the grade differs from release 1.3 in these points:
+
+* The netlist, the layout and the SPEF are new. The block holds a new field of
+  512 spare cells in 32 clusters, sown at placement, with every register
+  within 27.6 um of a cluster's center; none is used.
+* The ports, the LEF abstract and the pin order are equal to release 1.3's
+  (``make compare-1.3``): 36 ports of 243 bits, 245 LEF pins and 15
+  obstruction shapes, 243 pins in the pin order.
+* Almost every Liberty arc moved, because the layout is new: 473, 475 and 471
+  of 476 arcs moved by more than 1 ps at SS, TT and FF. The largest changes at
+  SS, by group:
+
+  ==================== ================= ==================================== ==========================
+  Group                Arc               Largest change at SS                 Range of changes at SS
+  ==================== ================= ==================================== ==========================
+  ``clk``              minimum period    923.75 to 785.42 ps, -138.33 ps      one arc
+  ``clk``              clock tree path   late +6.26 ps, early -7.06 ps        two arcs
+  North inputs         setup             ``lum_data[33]`` 2.05 to -90.12 ps   -92.2 to +23.6 ps
+  North inputs         hold              ``lum_data[33]`` 92.91 to 170.91 ps  -12.4 to +78.0 ps
+  ``lum_ready``        clock-to-output   502.68 to 488.80 ps                  -13.9 to -13.3 ps
+  South inputs         setup             ``phase_g_ready`` 83.64 to -9.32 ps  -93.0 to +17.4 ps
+  South inputs         hold              ``line_b_index[8]`` +53.04 ps        -10.2 to +53.0 ps
+  South outputs        clock-to-output   ``phase_b_valid`` 780.24 to 844.38   -52.2 to +64.1 ps
+  Register port        clock-to-output   ``reg_rdata[17]`` +134.99 ps         -111.4 to +135.0 ps
+  Register port        setup and hold    ``reg_wdata[9]`` -36.29 / +30.99 ps  -36.3 to +31.0 ps
+  Scan ports           clock-to-output   ``scan_out[3]`` 702.82 to 388.21 ps  -314.6 to +93.2 ps
+  ==================== ================= ==================================== ==========================
+
+  Setup values that fell mean that the input may arrive later, and the
+  clock-to-output of the south outputs rose within their budget (sign-off's
+  output setup keeps 103 ps at SS). The comparison's report lists every arc.
+* The port budgets, the clock period and the fixed SRAM power above are those
+  of the grade; size your paths to the image pipeline and the drive block for
+  800 ps.
 
 Outline and pins
 ----------------
@@ -255,11 +376,12 @@ capture.
 Hand-off views
 --------------
 
-The views of release 1.3 are written from its routed database by
-``make metal-views``, into ``build/chiniot_lse_metal/views``, which also checks
-them and compares them with release 1.2's. ``make eco-views`` does the same for
-release 1.2 against release 1.1. ``make views`` writes release 1.1's into
-``build/chiniot_lse/views``, and ``make views-check`` then checks them. It compares
+On main, ``make views`` writes the 1.25 GHz grade's views into
+``build/chiniot_lse/views``, and ``make views-check`` then checks them. The
+views of release 1.3 were written from its routed database by
+``make metal-views`` in its own tree, into ``build/chiniot_lse_metal/views``,
+which also checked them and compared them with release 1.2's; ``make
+signoff-1.3`` writes them again in ``build/releases/1.3``. The check compares
 the views with the layout's netlist and DEF, prints the figures below and fails
 on a missing file or section. ``make views-check-bad`` shows it failing on a
 dropped pin, a swapped corner, a cut view, a view without its clock tree paths

@@ -67,7 +67,19 @@ The tree's release 1.3 views and its workload power table stay in
 ``build/releases/1.3`` for the comparison with the 1.25 GHz grade
 (``make compare-1.3``).
 
-Not run: ``make release-1.0``, ``release-1.1`` and ``release-1.2`` on their
-own. Releases 1.1 and 1.2 were rebuilt inside this run, from release 1.3's
-tree, to their checksums. Release 1.0's tree (commit 35b8f8d) was not built in
-this job.
+Each release's own target
+-------------------------
+
+After this run, ``make release-1.0``, ``release-1.1``, ``release-1.2`` and
+``release-1.3`` ran one after the other at commit 6705893, beside the release
+2.0 run, each in its own tree:
+
+.. code-block:: none
+
+   release 1.0: final DEF sha256 95c520180e52399039e0488f189ce70d92de55e6544fd325d7f2012437f50ff5, as recorded   (281 s)
+   release 1.1: final DEF sha256 93b2388b60ce8f3ab68208c0b7e1c65e1f7fc78eaedf1a509ef72fa3cae232c4, as recorded   (287 s)
+   release 1.2: final DEF sha256 71ecfb68d34268f7f381cf851d674956817d54775d1a92e3c64c7229caf6419e, as recorded   (390 s)
+   release 1.3: final DEF sha256 f0995ec2b9ab1030a13348318c7607da2bebd335e1d5a97522aa6800bbe229e5, as recorded   (1 s)
+
+Release 1.3's target found its tree already built by the run above, so it
+only checked the checksum. These targets build to the GDS and sign nothing off.
