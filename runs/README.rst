@@ -24,6 +24,7 @@ fold                5d61833   --           --         --       --       --      
 1.25 GHz, run A     3366662   slack        +30.9      0        +11.4 FF 0          0 (fl) 7,203 um2    ``fast_first.rst``
 1.25 GHz, run B     2d5ee92   slack        +21.5      0        +11.1 FF 0          0      7,266 um2    ``fast_first.rst``
 release 1.3 rebuild 114b3fc   release      +31.2      0        +11.9 FF 0          0      7,035 um2    ``release13_rebuild.rst``
+release 2.0         a72a6ea   release      +21.5      0        +11.1 FF 0          0      7,266 um2    ``release20.rst``
 =================== ========= ============ ========== ======== ======== ========== ====== ============ =================================
 
 Cell area counts standard cells alone, without the 17,697 um2 of macros. The
@@ -40,5 +41,9 @@ stops on any endpoint under the margin that it does not list. It lists none.
 ``signoff.csv`` holds the main figures of release 1.1's layout and of release
 1.2's ECO (rows ``chiniot_lse`` and ``chiniot_lse_eco``), both written by the
 sign-off command with ``--record`` in the release 1.2 run, and those of release
-1.3 (rows ``chiniot_lse_metal``), written in the release 1.3 run. The release
-1.1 rows have the values of the release 1.1 run.
+1.3 (rows ``chiniot_lse_metal``), written in the release 1.3 run, and those of
+release 2.0, the 1.25 GHz grade (rows ``chiniot_lse_fast``), written in the
+release 2.0 run. The release 1.1 rows have the values of the release 1.1 run.
+Only the ``chiniot_lse_fast`` rows belong to a configuration on main; the
+others stay as the record of the earlier releases, whose trees carry their own
+copy.
