@@ -106,8 +106,10 @@ Open at the release:
   lockstep comparison starts from a zero state, and the block has not been
   timed flat inside a chip. The clock trunk takes more than its 130 ps budget
   at SS, as in release 1.1.
-- The ECO stage's stop and the path classes were added in this release; the
-  placed-timing table is of the placed design with ideal clocks.
+- Sign-off's DRC deck judged 106 of the die's 528 windows at the default seed;
+  the other windows of the new layout were not drawn.
+- The placed-timing table by class is of the placed design with ideal clocks
+  and estimated wires; the routed design is judged by sign-off as a whole.
 
 `signoff/pending` is empty, and no locked limit misstates the requirements.
 The integration notes (`doc/integration.rst`, "The 1.25 GHz grade") give the
