@@ -35,16 +35,23 @@ release_make = env -i HOME="$$HOME" PATH="$$PATH" LANG=C.UTF-8 PYTHON_EXE="$$PYT
 
 .PHONY: $(addprefix release-,$(RELEASES)) signoff-1.3 fold-check fold-check-bad
 
+# Take files of a commit out of the history into a folder, or stop with a
+# message in a checkout without that history
+# $(call take_tree,LABEL,COMMIT,FOLDER,PATHS)
+define take_tree
+@git cat-file -e $(2)^{commit} 2>/dev/null || { \
+  echo "$(1): commit $(2) is not in this checkout's history;"; \
+  echo "$(1): clone the repository with its whole history"; exit 1; }
+@rm -rf $(3)
+@mkdir -p $(3)
+git archive $(2) $(4) | tar -x -C $(3)
+@touch $(3)/.tree
+endef
+
 # Take a release's tree out of the history
 $(RELEASE_DIR)/%/.tree:
 	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release $*: no such release, choose one of $(RELEASES)"; exit 1; }
-	@git cat-file -e $(RELEASE_COMMIT_$*)^{commit} 2>/dev/null || { \
-	  echo "release $*: commit $(RELEASE_COMMIT_$*) is not in this checkout's history;"; \
-	  echo "release $*: clone the repository with its whole history to rebuild release $*"; exit 1; }
-	@rm -rf $(RELEASE_DIR)/$*
-	@mkdir -p $(RELEASE_DIR)/$*
-	git archive $(RELEASE_COMMIT_$*) | tar -x -C $(RELEASE_DIR)/$*
-	@touch $@
+	$(call take_tree,release $*,$(RELEASE_COMMIT_$*),$(RELEASE_DIR)/$*)
 
 # Stop unless a release tree's final DEF has its recorded checksum
 # $(call release_sum,RELEASE)
@@ -124,11 +131,7 @@ lockstep_run = python3 tb/lockstep.py --reference $(LOCKSTEP_REFERENCE)
 .PHONY: lockstep lockstep-bad lockstep-ci
 
 $(LOCKSTEP_REFERENCE)/.tree:
-	@git cat-file -e $(LOCKSTEP_COMMIT)^{commit} 2>/dev/null || { \
-	  echo "lockstep: commit $(LOCKSTEP_COMMIT) is not in this checkout's history"; exit 1; }
-	@rm -rf $(LOCKSTEP_REFERENCE) && mkdir -p $(LOCKSTEP_REFERENCE)
-	git archive $(LOCKSTEP_COMMIT) design.json rtl tb/models | tar -x -C $(LOCKSTEP_REFERENCE)
-	@touch $@
+	$(call take_tree,lockstep,$(LOCKSTEP_COMMIT),$(LOCKSTEP_REFERENCE),design.json rtl tb/models)
 
 lockstep: $(LOCKSTEP_REFERENCE)/.tree
 	$(lockstep_run) --compare stream --out $(LOCKSTEP_DIR)/stream

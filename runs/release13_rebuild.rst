@@ -14,10 +14,10 @@ release commit 33073f8, into ``build/releases/1.3``. It runs that tree's own
 grade reaches it, and then checks the final DEF's checksum. The tree carries its
 own limits and configurations (``signoff/chiniot_lse.limits.toml`` and the
 release 1.2 and 1.3 configurations), and no file that the 1.25 GHz grade
-changes is read. The tree lies under ``build/``, where no ``shared`` folder
-stands beside it, so sign-off's lock check was not applicable there ("there is
-no ../shared/lock, so nothing was compared"). The tree predates the lock of
-the 1.25 GHz grade, whose testbench is release 1.3's folded one.
+changes is read. The tree lies under ``build/``, where sign-off finds no lock
+beside it, so its lock check was not applicable there and compared nothing.
+The tree predates the lock of the 1.25 GHz grade, whose testbench is release
+1.3's folded one.
 
 The run used the ``signoff-1.3`` rule as commit 3366662 added it
 (``make -f releases.mk signoff-1.3 SIGNOFF_JOBS=6`` on the working tree, whose
