@@ -90,7 +90,8 @@ IR and DRC checks also passed (``--only``, 9 checks): workload power 50.97 mW
 at TT, static IR drop 1.26% on VDD and 1.25% on VSS with 1.765 mW per SRAM, no
 DRC marker beyond stock blocks in the deck's 106 windows. A fresh clone of
 commit a72a6ea built the same final DEF as run B, byte for byte (sha256
-b00c8c1e), so the flow repeats exactly at four threads a stage. Run B's
+b00c8c1e), so the flow repeats exactly at four threads a stage, and the
+release 2.0 run's picture (``doc/layout_routed.png``) is run B's layout. Run B's
 clock report: skew 49.6/37.7/36.5 ps and insertion 327.4/250.2/209.5 ps
 (SS/TT/FF), 48.0 ps at most in a macro group, hold buffers 3.26%, SLVT 0.69%,
 utilization 54.44%, depth 7 to all 8,605 flops and latches and 6 to all 24

@@ -19,7 +19,10 @@ the project's own checks, the hand-off views with their checks, the picture
 and the release bars, in 122 minutes (7,341 s), with exit code 0.
 ``runs/signoff.csv`` gained the grade's rows
 (``chiniot_lse_fast``). The final DEF has the sha256 b00c8c1e, the same as run
-B of the first layouts and a fresh CI clone of the same flow.
+B of the first layouts and a fresh CI clone of the same flow. The run drew the
+layout picture, ``doc/layout_routed.png``, from its final DEF:
+
+.. image:: ../doc/layout_routed.png
 
 Verdicts
 --------
