@@ -433,6 +433,98 @@ path-classes-bad: $(STAGE_DB)
 	@grep "running_sum pattern .* matches no pin" $(PATH_CLASS_DIR)/bad/renamed.log
 	@echo "path-classes-bad: every broken input failed, as it must"
 
+# Setup and hold by path class on the routed design, with propagated clocks and
+# the wires of final.spef. Each corner and mode is read in a session of its own,
+# two sessions side by side on two threads each, and the tables are joined.
+# final.spef is the finish stage's own extraction of final.odb, with the one
+# model of the flow's rules, so it is read rather than extracted again.
+# The layout is no prerequisite here, so that a release's layout is read as it
+# stands and never rebuilt.
+FINAL_DB ?= $(LAYOUT_DIR)/final.odb
+FINAL_SPEF ?= $(LAYOUT_DIR)/final.spef
+ROUTED_CLASS_DIR ?= $(CHECKS_DIR)/path_classes_routed
+SETUP_CLASS_CORNER ?= SS
+HOLD_CLASS_CORNER ?= FF
+ROUTED_CLASS_SESSIONS = setup_$(SETUP_CLASS_CORNER)_func hold_$(HOLD_CLASS_CORNER)_func hold_$(HOLD_CLASS_CORNER)_shift
+ROUTED_CLASS_SETTINGS = STAGE_DB=$(FINAL_DB) CLASS_SPEF=$(FINAL_SPEF) CLASS_PARASITICS=spef CLASS_CLOCKS=propagated
+
+# Run one session, named by its check, corner and mode, and keep its exit code
+# $(call routed_classes,DIR,SESSION)
+define routed_classes
+{ $(ROUTED_CLASS_SETTINGS) CLASS_DIR=$(1)/$(2) CLASS_CHECK=$(word 1,$(subst _, ,$(2))) \
+  CLASS_CORNER=$(word 2,$(subst _, ,$(2))) CLASS_MODE=$(word 3,$(subst _, ,$(2))) FLOW_THREADS=2 \
+  $(PNR_RUN) checks/path_classes.tcl > $(1)/$(2).log 2>&1; echo $$? > $(1)/$(2).status; }
+endef
+
+# Join the tables of every session
+# $(call join_classes,DIR,REPORTS)
+define join_classes
+CLASS_STEP=join CLASS_DIR=$(1) CLASS_REPORTS="$(2)" $(ROUTED_CLASS_SETTINGS) $(TCLSH) checks/path_classes.tcl
+endef
+
+.PHONY: path-classes-routed path-classes-routed-bad
+
+path-classes-routed:
+	@mkdir -p $(ROUTED_CLASS_DIR)
+	@cd $(ROUTED_CLASS_DIR) && rm -rf $(ROUTED_CLASS_SESSIONS) $(addsuffix .log,$(ROUTED_CLASS_SESSIONS)) \
+	  $(addsuffix .status,$(ROUTED_CLASS_SESSIONS)) path_classes_routed.rpt
+	@echo "== setup at $(SETUP_CLASS_CORNER) and hold at $(HOLD_CLASS_CORNER) by path class on $(FINAL_DB)"
+	@start=$$(date +%s); \
+	$(call routed_classes,$(ROUTED_CLASS_DIR),$(word 1,$(ROUTED_CLASS_SESSIONS))) & \
+	{ $(call routed_classes,$(ROUTED_CLASS_DIR),$(word 2,$(ROUTED_CLASS_SESSIONS))); \
+	  $(call routed_classes,$(ROUTED_CLASS_DIR),$(word 3,$(ROUTED_CLASS_SESSIONS))); } & \
+	wait; \
+	echo "path-classes-routed: sessions took $$(( $$(date +%s) - start )) s"
+	@failed=""; \
+	for session in $(ROUTED_CLASS_SESSIONS); do \
+	  grep -E '^path classes:' $(ROUTED_CLASS_DIR)/$$session.log; \
+	  [ "$$(cat $(ROUTED_CLASS_DIR)/$$session.status)" = 0 ] \
+	    || { grep -E '^Error|^\[ERROR' $(ROUTED_CLASS_DIR)/$$session.log; failed="$$failed $$session"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "path-classes-routed: FAIL in$$failed"; exit 1; fi
+	@$(call join_classes,$(ROUTED_CLASS_DIR),$(foreach session,$(ROUTED_CLASS_SESSIONS),$(ROUTED_CLASS_DIR)/$(session)/path_classes.rpt)) \
+	  || { echo "path-classes-routed: FAIL"; exit 1; }
+	@echo "path-classes-routed: tables and worst paths in $(ROUTED_CLASS_DIR)/path_classes_routed.rpt"
+
+# The routed report must fail without its SPEF, on a SPEF cut short at a net,
+# and with hold at a corner that the kit lacks, while the setup session beside
+# it passes. The join must fail on a table cut short and on a missing table.
+ROUTED_CLASS_BAD_DIR := $(BAD_DIR)/path_classes_routed
+
+path-classes-routed-bad:
+	@test -f $(FINAL_DB) || { echo "path-classes-routed-bad: $(FINAL_DB) is missing"; exit 1; }
+	@rm -rf $(ROUTED_CLASS_BAD_DIR) && mkdir -p $(ROUTED_CLASS_BAD_DIR)
+	@echo "== routed path classes without a SPEF"
+	@! $(MAKE) -s path-classes-routed FINAL_SPEF=$(ROUTED_CLASS_BAD_DIR)/missing.spef ROUTED_CLASS_DIR=$(ROUTED_CLASS_BAD_DIR)/no_spef \
+	  > $(ROUTED_CLASS_BAD_DIR)/no_spef.log 2>&1 || { echo "path-classes-routed-bad: a missing SPEF passed"; exit 1; }
+	@grep "path classes: no SPEF" $(ROUTED_CLASS_BAD_DIR)/no_spef.log
+	@echo "== routed path classes on the first 2,000 nets of $(FINAL_SPEF)"
+	@awk '/^\*D_NET/ && ++nets > 2000 { exit } { print }' $(FINAL_SPEF) > $(ROUTED_CLASS_BAD_DIR)/short.spef
+	@! $(MAKE) -s path-classes-routed FINAL_SPEF=$(ROUTED_CLASS_BAD_DIR)/short.spef ROUTED_CLASS_DIR=$(ROUTED_CLASS_BAD_DIR)/short_spef \
+	  > $(ROUTED_CLASS_BAD_DIR)/short_spef.log 2>&1 || { echo "path-classes-routed-bad: a short SPEF passed"; exit 1; }
+	@grep "short.spef leaves [1-9][0-9]* driven nets without parasitics" $(ROUTED_CLASS_BAD_DIR)/short_spef.log
+	@echo "== routed path classes with hold at the corner FS"
+	@! $(MAKE) -s path-classes-routed HOLD_CLASS_CORNER=FS ROUTED_CLASS_DIR=$(ROUTED_CLASS_BAD_DIR)/corner \
+	  > $(ROUTED_CLASS_BAD_DIR)/corner.log 2>&1 || { echo "path-classes-routed-bad: an unknown corner passed"; exit 1; }
+	@grep "CLASS_CORNER must be SS, TT or FF, not FS" $(ROUTED_CLASS_BAD_DIR)/corner.log
+	@[ "$$(cat $(ROUTED_CLASS_BAD_DIR)/corner/setup_$(SETUP_CLASS_CORNER)_func.status)" = 0 ] \
+	  || { echo "path-classes-routed-bad: the setup session beside the unknown corner failed"; exit 1; }
+	@! test -f $(ROUTED_CLASS_BAD_DIR)/corner/path_classes_routed.rpt \
+	  || { echo "path-classes-routed-bad: a report was joined without its hold tables"; exit 1; }
+	@echo "== joining a setup table cut short after the running sum"
+	@mkdir -p $(ROUTED_CLASS_BAD_DIR)/short
+	@sed '/^sram_gate_enable /,$$d' $(ROUTED_CLASS_BAD_DIR)/corner/setup_$(SETUP_CLASS_CORNER)_func/path_classes.rpt \
+	  > $(ROUTED_CLASS_BAD_DIR)/short/setup.rpt
+	@! $(call join_classes,$(ROUTED_CLASS_BAD_DIR)/short,$(ROUTED_CLASS_BAD_DIR)/short/setup.rpt) > $(ROUTED_CLASS_BAD_DIR)/short.log 2>&1 \
+	  || { echo "path-classes-routed-bad: a table cut short passed"; exit 1; }
+	@grep "FAIL, .* has no row for sram_gate_enable" $(ROUTED_CLASS_BAD_DIR)/short.log
+	@echo "== joining the setup table with a missing hold table"
+	@! $(call join_classes,$(ROUTED_CLASS_BAD_DIR)/short,$(ROUTED_CLASS_BAD_DIR)/corner/setup_$(SETUP_CLASS_CORNER)_func/path_classes.rpt \
+	  $(ROUTED_CLASS_BAD_DIR)/corner/hold_FS_func/path_classes.rpt) > $(ROUTED_CLASS_BAD_DIR)/missing.log 2>&1 \
+	  || { echo "path-classes-routed-bad: a missing table passed"; exit 1; }
+	@grep "FAIL, .*hold_FS_func/path_classes.rpt is missing" $(ROUTED_CLASS_BAD_DIR)/missing.log
+	@echo "path-classes-routed-bad: every broken input failed and the setup session passed, as they must"
+
 # SLVT cells and hold cells on the same endpoints, from the worst setup path at
 # SS and the worst hold path at FF. Each corner is read in a session of its
 # own, the two side by side on two threads each, and the tables are joined.
@@ -478,3 +570,84 @@ slvt-hold-bad:
 	  || { echo "slvt-hold-bad: a missing table passed"; exit 1; }
 	@grep "FAIL" $(SLVT_HOLD_BAD_DIR)/missing_table.log
 	@echo "slvt-hold-bad: every broken input failed, as it must"
+
+# DRC windows that the sign-off draws judged. The deck runs on a fifth of the
+# die's windows in each draw, so list the draws' folders in order in
+# DRC_DRAWS, each as FOLDER or LABEL=FOLDER, such as those of
+# signoff run ... --only drc --seed N --out FOLDER. The table of windows
+# goes to windows.rpt in DRC_WINDOWS_DIR.
+DRC_DRAWS ?= build/signoff/full
+RELEASE_GDS ?= $(LAYOUT_DIR)/final.gds
+DRC_WINDOW_GRID ?= 44x12
+DRC_WINDOWS_DIR := $(CHECKS_DIR)/drc_windows
+DRC_WINDOWS = $(PYTHON) checks/drc_windows.py --def $(FINAL_DEF) --gds $(RELEASE_GDS) --grid $(DRC_WINDOW_GRID) \
+  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
+
+.PHONY: drc-windows drc-windows-bad
+
+drc-windows:
+	@mkdir -p $(DRC_WINDOWS_DIR)
+	@{ $(DRC_WINDOWS) --out $(DRC_WINDOWS_DIR) $(DRC_DRAWS) 2>&1; echo $$? > $(DRC_WINDOWS_DIR)/drc_windows.status; } \
+	  | tee $(DRC_WINDOWS_DIR)/drc_windows.log
+	@[ "$$(cat $(DRC_WINDOWS_DIR)/drc_windows.status)" = 0 ] || { echo "drc-windows: FAIL"; exit 1; }
+	@echo "drc-windows: PASS"
+
+# The listing must fail on a draw without its report, on a draw without one
+# window's log and on a draw of another GDS. Each copy takes the first draw's
+# report and links its window files. A draw whose report records no GDS is
+# compared with the earlier draws, so it must also fail when one of its
+# clips differs from theirs on the same window.
+DRC_WINDOWS_BAD_DIR := $(DRC_WINDOWS_DIR)/bad
+DRC_FIRST_DRAW = $(lastword $(subst =, ,$(firstword $(DRC_DRAWS))))
+
+# $(call drc_draw_copy,CASE,LEFT_OUT)
+define drc_draw_copy
+rm -rf $(DRC_WINDOWS_BAD_DIR)/$(1) && mkdir -p $(DRC_WINDOWS_BAD_DIR)/$(1)/drc
+test -f $(DRC_FIRST_DRAW)/report.json || { echo "drc-windows-bad: $(DRC_FIRST_DRAW)/report.json is missing"; exit 1; }
+cp $(DRC_FIRST_DRAW)/report.json $(DRC_WINDOWS_BAD_DIR)/$(1)/
+ln -s $(abspath $(wildcard $(DRC_FIRST_DRAW)/drc/window*.gds $(DRC_FIRST_DRAW)/drc/window*.log)) $(DRC_WINDOWS_BAD_DIR)/$(1)/drc/
+mkdir -p $(DRC_WINDOWS_BAD_DIR)/$(1)/layout && ln -s $(abspath $(DRC_FIRST_DRAW)/layout/final.def) $(DRC_WINDOWS_BAD_DIR)/$(1)/layout/
+rm -f $(addprefix $(DRC_WINDOWS_BAD_DIR)/$(1)/,$(2))
+endef
+
+# Run the listing on a copy after the earlier draws given, which must fail
+# with the message given
+# $(call drc_windows_bad_run,CASE,MESSAGE,EARLIER_DRAWS)
+define drc_windows_bad_run
+! $(DRC_WINDOWS) --out $(DRC_WINDOWS_BAD_DIR)/$(1) $(3) $(1)=$(DRC_WINDOWS_BAD_DIR)/$(1) > $(DRC_WINDOWS_BAD_DIR)/$(1).log 2>&1 \
+  || { tail -n 5 $(DRC_WINDOWS_BAD_DIR)/$(1).log; echo "drc-windows-bad: the $(1) draw passed"; exit 1; }
+grep "drc-windows: FAIL, $(2)" $(DRC_WINDOWS_BAD_DIR)/$(1).log \
+  || { tail -n 5 $(DRC_WINDOWS_BAD_DIR)/$(1).log; echo "drc-windows-bad: the $(1) draw did not fail with '$(2)'"; exit 1; }
+endef
+
+drc-windows-bad:
+	@echo "== DRC windows of a copy of $(DRC_FIRST_DRAW) without report.json"
+	@$(call drc_draw_copy,no_report,report.json)
+	@$(call drc_windows_bad_run,no_report,draw no_report: no report.json in )
+	@echo "== DRC windows of a copy of $(DRC_FIRST_DRAW) without drc/window5.log"
+	@$(call drc_draw_copy,no_log,drc/window5.log)
+	@$(call drc_windows_bad_run,no_log,draw no_log: .*/window5.log is missing)
+	@echo "== DRC windows of a copy of $(DRC_FIRST_DRAW) whose report names another final.gds"
+	@$(call drc_draw_copy,other_gds,)
+	@other=$$(printf 'another layout' | sha256sum | cut -c1-64); \
+	  sed -i -E "s/(\"[^\"]*final\\.gds\": \")[0-9a-f]{64}\"/\1$$other\"/" $(DRC_WINDOWS_BAD_DIR)/other_gds/report.json
+	@! cmp -s $(DRC_FIRST_DRAW)/report.json $(DRC_WINDOWS_BAD_DIR)/other_gds/report.json \
+	  || { echo "drc-windows-bad: the GDS checksum was not changed"; exit 1; }
+	@$(call drc_windows_bad_run,other_gds,draw other_gds was drawn on another GDS)
+	@echo "== DRC windows of $(DRC_FIRST_DRAW) and a copy that records no GDS, with one shape of window0.gds drawn twice"
+	@$(call drc_draw_copy,changed_clip,drc/window0.gds)
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  report["inputs"] = {key: value for key, value in report["inputs"].items() if not key.endswith("final.gds")}; \
+	  json.dump(report, open(sys.argv[1], "w"), indent=1)' $(DRC_WINDOWS_BAD_DIR)/changed_clip/report.json
+	@$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  shapes = layout.top_cell().shapes(layout.layer(19, 0)); shapes.insert(next(shapes.each()).polygon); \
+	  layout.write(sys.argv[2])' $(DRC_FIRST_DRAW)/drc/window0.gds $(DRC_WINDOWS_BAD_DIR)/changed_clip/drc/window0.gds
+	@$(call drc_windows_bad_run,changed_clip,draw changed_clip records no final.gds input$(comma) and its window0.gds differs,$(firstword $(DRC_DRAWS)))
+	@echo "== DRC windows of a copy that records no GDS and holds another final DEF"
+	@$(call drc_draw_copy,other_def,layout/final.def)
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  report["inputs"] = {key: value for key, value in report["inputs"].items() if not key.endswith("final.gds")}; \
+	  json.dump(report, open(sys.argv[1], "w"), indent=1)' $(DRC_WINDOWS_BAD_DIR)/other_def/report.json
+	@echo "DESIGN other ;" > $(DRC_WINDOWS_BAD_DIR)/other_def/layout/final.def
+	@$(call drc_windows_bad_run,other_def,draw other_def was drawn on another layout: its final DEF has sha256,$(firstword $(DRC_DRAWS)))
+	@echo "drc-windows-bad: every broken draw failed, as it must"

@@ -1,6 +1,4 @@
-# Setup timing by path class
-
-source flow/setup.tcl
+# Timing by path class
 
 # Path classes
 # An endpoint's worst path takes the first class that one of its rules fits,
@@ -60,17 +58,111 @@ dict set classes sram_gate_enable {
        g_color*.u_drive.u_gate.u_icg/ENA g_color*.u_row_store.u_gate_*.u_icg/ENA}}
 }
 
-# Stage, mode and wires
-set stage_db [expr {[info exists ::env(STAGE_DB)] ? $::env(STAGE_DB) : "$layout_dir/placed.odb"}]
-set class_dir [expr {[info exists ::env(CLASS_DIR)] ? $::env(CLASS_DIR) : "$layout_dir/path_classes"}]
+# Step, stage, check, corner, mode and wires
+set class_step [expr {[info exists ::env(CLASS_STEP)] ? $::env(CLASS_STEP) : "measure"}]
+set stage_db [expr {[info exists ::env(STAGE_DB)] ? $::env(STAGE_DB) : "$::env(LAYOUT_DIR)/placed.odb"}]
+set class_dir [expr {[info exists ::env(CLASS_DIR)] ? $::env(CLASS_DIR) : "$::env(LAYOUT_DIR)/path_classes"}]
+set class_check [expr {[info exists ::env(CLASS_CHECK)] ? $::env(CLASS_CHECK) : "setup"}]
+set class_corner [expr {[info exists ::env(CLASS_CORNER)] ? $::env(CLASS_CORNER) : "SS"}]
 set class_mode [expr {[info exists ::env(CLASS_MODE)] ? $::env(CLASS_MODE) : "func"}]
 set class_parasitics [expr {[info exists ::env(CLASS_PARASITICS)] ? $::env(CLASS_PARASITICS) : "placement"}]
 set class_clocks [expr {[info exists ::env(CLASS_CLOCKS)] ? $::env(CLASS_CLOCKS) : "ideal"}]
+set class_spef [expr {[info exists ::env(CLASS_SPEF)] ? $::env(CLASS_SPEF) : "[file rootname $stage_db].spef"}]
+set class_names [concat [dict keys $classes] other]
+if {$class_step ni {measure join}} {
+  error "path classes: CLASS_STEP must be measure or join, not $class_step"
+}
+
+# Join the tables of several sessions, then their worst paths class by class
+if {$class_step eq "join"} {
+  proc join_fail {message} {
+    puts "path classes: FAIL, $message"
+    exit 1
+  }
+  set tables {}
+  set labels {}
+  foreach report_file $::env(CLASS_REPORTS) {
+    if {![file isfile $report_file]} {
+      join_fail "$report_file is missing"
+    }
+    set handle [open $report_file]
+    set lines [split [string trimright [read $handle] \n] \n]
+    close $handle
+    set title [lindex $lines 0]
+    if {![regexp {^(Setup|Hold) timing by path class, \S+, (func|shift) mode at (\S+)$} $title -> check mode corner]} {
+      join_fail "$report_file has no table title"
+    }
+    if {![string match "class *endpoints *worst path" [lindex $lines 3]]} {
+      join_fail "$report_file has no table header"
+    }
+    set rows [lrange $lines 4 [llength $class_names]+4]
+    foreach class [concat $class_names all] row $rows {
+      if {[lindex $row 0] ne $class} {
+        join_fail "$report_file has no row for $class in its table"
+      }
+    }
+    lappend tables [concat [list $title ""] [lrange $lines 3 [llength $class_names]+4]]
+
+    # Cut the rest into one worst path per class
+    set label "[string tolower $check] at $corner in $mode mode"
+    lappend labels $label
+    set class ""
+    foreach line [lrange $lines [llength $class_names]+5 end] {
+      if {[regexp {^== (\S+)$} $line -> class]} {
+        set worst_path($class,$label) {}
+      } elseif {$class ne ""} {
+        lappend worst_path($class,$label) $line
+      }
+    }
+    foreach class $class_names {
+      if {![info exists worst_path($class,$label)]} {
+        join_fail "$report_file has no worst path for $class"
+      }
+      set body [string trim [join $worst_path($class,$label) \n]]
+      if {$body ne "no paths" && ![regexp {slack \((MET|VIOLATED)\)} $body]} {
+        join_fail "$report_file has a worst path for $class without its slack"
+      }
+      set worst_path($class,$label) $body
+    }
+  }
+
+  # Write the tables, then each class's worst paths
+  file mkdir $class_dir
+  set joined_file $class_dir/path_classes_routed.rpt
+  set joined [open $joined_file w]
+  set wires [expr {$class_parasitics eq "spef" ? "parasitics from $class_spef" : "$class_parasitics parasitics"}]
+  puts $joined "Timing by path class, $stage_db, $class_clocks clocks, $wires"
+  puts $joined "Each endpoint is counted once per table, in the class of its worst path.\n"
+  foreach table $tables {
+    puts $joined [join $table \n]
+    puts $joined ""
+    foreach line $table {
+      puts "classes: $line"
+    }
+  }
+  foreach class $class_names {
+    foreach label $labels {
+      puts $joined "== $class, $label"
+      puts $joined "$worst_path($class,$label)\n"
+    }
+  }
+  close $joined
+  puts "path classes: joined [llength $tables] tables in $joined_file"
+  exit 0
+}
+
+# Check the options before the long reads
+if {$class_check ni {setup hold}} {
+  error "path classes: CLASS_CHECK must be setup or hold, not $class_check"
+}
+if {$class_corner ni {SS TT FF}} {
+  error "path classes: CLASS_CORNER must be SS, TT or FF, not $class_corner"
+}
 if {$class_mode ni {func shift}} {
   error "path classes: CLASS_MODE must be func or shift, not $class_mode"
 }
-if {$class_parasitics ni {placement extraction}} {
-  error "path classes: CLASS_PARASITICS must be placement or extraction, not $class_parasitics"
+if {$class_parasitics ni {placement extraction spef}} {
+  error "path classes: CLASS_PARASITICS must be placement, extraction or spef, not $class_parasitics"
 }
 if {$class_clocks ni {ideal propagated}} {
   error "path classes: CLASS_CLOCKS must be ideal or propagated, not $class_clocks"
@@ -79,6 +171,27 @@ if {![file isfile $stage_db]} {
   error "path classes: no database $stage_db"
 }
 
+# The finish stage writes final.spef from the design that it has just saved as
+# final.odb, so a SPEF older than its database is from another layout.
+if {$class_parasitics eq "spef"} {
+  if {![file isfile $class_spef] || [file size $class_spef] == 0} {
+    error "path classes: no SPEF $class_spef"
+  }
+  if {[file mtime $class_spef] < [file mtime $stage_db]} {
+    error "path classes: $class_spef is older than $stage_db"
+  }
+}
+
+# Read the corner's cells in place of the slow ones. The SRAMs have a typical
+# view only, which serves every corner.
+set ::env(LIB_FILES) [string map [list _SS_ _${class_corner}_] $::env(LIB_FILES)]
+foreach lib $::env(LIB_FILES) {
+  if {![file isfile $lib]} {
+    error "path classes: no Liberty file $lib for $class_corner"
+  }
+}
+source flow/setup.tcl
+
 # Read the stage and its constraints
 if {[file extension $stage_db] eq ".def"} {
   read_def $stage_db
@@ -86,23 +199,72 @@ if {[file extension $stage_db] eq ".def"} {
   read_db $stage_db
 }
 set ::clock_tree_built [expr {$class_clocks eq "propagated"}]
+
+# The port budgets are set from the register nearest the mean clock arrival,
+# which the constraints find when they are read. The SPEF is read first, so
+# that this register is found on the extracted clock wires, as at sign-off.
+if {$class_parasitics eq "spef"} {
+  read_spef $class_spef
+}
 read_constraints
 set scene_args {}
 if {$class_mode eq "shift"} {
   set_mode shift
-  define_scene ss_shift -mode shift -liberty $::env(LIB_FILES)
+  define_scene [string tolower $class_corner]_shift -mode shift -liberty $::env(LIB_FILES)
   set ::LSE_MODE shift
   read_sdc $::env(SDC_FILE)
-  set scene_args {-scenes ss_shift}
+  set scene_args [list -scenes [string tolower $class_corner]_shift]
 }
-puts "path classes: $stage_db in $class_mode mode at SS, $class_clocks clocks, $class_parasitics parasitics"
+puts "path classes: $stage_db in $class_mode mode at $class_corner, $class_clocks clocks, $class_parasitics parasitics"
 
 # Time the wires
 if {$class_parasitics eq "placement"} {
   estimate_parasitics -placement
-} else {
+} elseif {$class_parasitics eq "extraction"} {
+  # The timer sees extracted wires only through a SPEF, as in the finish stage
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  file mkdir $class_dir
+  write_spef $class_dir/extracted.spef
+  read_spef $class_dir/extracted.spef
+} else {
+  puts "path classes: parasitics from $class_spef"
 }
+
+# Stop on a net with loads that the SPEF leaves out. Drivers without a load,
+# such as an unused full-adder output or register-port input, have no wire to
+# extract.
+if {$class_parasitics eq "spef"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set bare {}
+  foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set label [string map {\\ ""} $name]
+    set driver [get_pins -quiet $name]
+    set net NULL
+    if {$driver ne "" && [$driver net] ne "NULL"} {
+      set net [sta::sta_to_db_net [$driver net]]
+    } elseif {$driver eq ""} {
+      set port [[ord::get_db_block] findBTerm $label]
+      if {$port eq "NULL"} {
+        lappend bare $label
+        continue
+      }
+      set net [$port getNet]
+    }
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend bare $label
+    }
+  }
+  if {[llength $bare] > 0} {
+    error "path classes: $class_spef leaves [llength $bare] driven nets without parasitics, such as [join [lrange $bare 0 4] {, }]"
+  }
+}
+set path_delay [expr {$class_check eq "setup" ? "max" : "min"}]
 
 # Resolve every pattern to the names of its pins or ports
 proc pattern_names {class pattern} {
@@ -150,7 +312,7 @@ if {$gate_enables ne [lsort $found_enables]} {
 }
 
 # Take the worst path to every endpoint
-set ends [find_timing_paths -path_delay max {*}$scene_args -group_path_count 1000000 -endpoint_path_count 1]
+set ends [find_timing_paths -path_delay $path_delay {*}$scene_args -group_path_count 1000000 -endpoint_path_count 1]
 if {[llength $ends] == 0} {
   error "path classes: no timed paths in $stage_db"
 }
@@ -167,7 +329,6 @@ foreach end $ends {
 puts "path classes: [dict size $worst_ends] endpoints timed"
 
 # Sort the endpoints into classes
-set class_names [concat [dict keys $classes] other]
 foreach class $class_names {
   dict set totals $class [dict create endpoints 0 failing 0 tns 0.0 worst {}]
 }
@@ -233,7 +394,7 @@ set report_file $class_dir/path_classes.rpt
 set report [open $report_file w]
 set header [format "%-18s %9s %7s %8s %10s %5s %10s  %s" class endpoints failing "WNS ps" "TNS ps" depth "arrival ps" "worst path"]
 puts "classes: $header"
-puts $report "Setup timing by path class, $stage_db, $class_mode mode at SS"
+puts $report "[string totitle $class_check] timing by path class, $stage_db, $class_mode mode at $class_corner"
 puts $report "Each endpoint is counted once, in the class of its worst path.\n"
 puts $report $header
 set all_endpoints 0
@@ -275,7 +436,7 @@ foreach class $class_names {
   close $report
   if {$worst ne ""} {
     lassign $worst worst_slack startpoint endpoint
-    report_checks -path_delay max {*}$scene_args -through $startpoint -to $endpoint -digits 1 \
+    report_checks -path_delay $path_delay {*}$scene_args -through $startpoint -to $endpoint -digits 1 \
       -fields {slew capacitance fanout} >> $report_file
   }
 }
