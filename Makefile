@@ -108,7 +108,12 @@ ci:
 signoff:
 	$(MAKE) gds
 	$(MAKE) path-classes
+	$(MAKE) path-classes-routed
+	$(MAKE) path-classes-routed-bad
 	$(MAKE) eco-hold-bad
+	$(MAKE) plant-bench
+	$(MAKE) plant-bench-bad
+	$(MAKE) plant-streams
 	@echo "== whole sign-off run of the 1.25 GHz grade"
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(FULL_SIGNOFF_DIR)
 	$(MAKE) check-floorplan

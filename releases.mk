@@ -157,3 +157,47 @@ lockstep-ci: $(LOCKSTEP_REFERENCE)/.tree
 	else \
 	  $(MAKE) lockstep; \
 	fi
+
+# Two of sign-off's control mutants, each planted in the color slice where it
+# was drawn. The bench must fail on each in the run named with it, and pass
+# on the copy without a plant. The stream comparison with release 1.3's RTL
+# shows what else each plant changes, with any shift stated.
+PLANT_BENCH_DIR := build/plant_bench
+PLANT_RUNS := cluster-claim:banks lens-grant:banks
+plant_bench = python3 tb/plant_bench.py
+
+.PHONY: plant-bench plant-bench-bad plant-streams
+
+plant-bench:
+	@mkdir -p $(PLANT_BENCH_DIR)
+	@for pair in $(PLANT_RUNS) none:banks; do \
+	  plant=$${pair%%:*}; test=$${pair#*:}; \
+	  if [ $$plant = none ]; then options="--expect pass"; else options="--plant $$plant --expect fail"; fi; \
+	  { $(plant_bench) $$options --only $$test --out $(PLANT_BENCH_DIR)/$$plant > $(PLANT_BENCH_DIR)/$$plant.log 2>&1; \
+	    echo $$? > $(PLANT_BENCH_DIR)/$$plant.status; } & \
+	done; wait
+	@failed=""; for pair in $(PLANT_RUNS) none:banks; do plant=$${pair%%:*}; \
+	  cat $(PLANT_BENCH_DIR)/$$plant.log; \
+	  [ "$$(cat $(PLANT_BENCH_DIR)/$$plant.status)" = 0 ] || failed="$$failed $$plant"; \
+	done; \
+	[ -z "$$failed" ] || { echo "plant-bench: FAIL for$$failed"; exit 1; }
+	@echo "plant-bench: every plant failed its run, and the copy without a plant passed"
+
+# The script must report a run without a plant that is expected to fail
+plant-bench-bad:
+	@mkdir -p $(PLANT_BENCH_DIR)
+	@$(plant_bench) --only banks --expect fail --out $(PLANT_BENCH_DIR)/bad > $(PLANT_BENCH_DIR)/bad.log 2>&1; \
+	  code=$$?; cat $(PLANT_BENCH_DIR)/bad.log; \
+	  [ $$code = 1 ] || { echo "plant-bench-bad: exit $$code, not 1, for a passing run expected to fail"; exit 1; }
+	@grep -q 'should give BENCH FAIL' $(PLANT_BENCH_DIR)/bad.log
+	@echo "plant-bench-bad: the passing run was reported, as it must be"
+
+plant-streams: $(LOCKSTEP_REFERENCE)/.tree
+	@for pair in $(PLANT_RUNS); do plant=$${pair%%:*}; for compare in cycle stream; do \
+	  out=$(LOCKSTEP_DIR)/$$plant-$$compare; \
+	  $(lockstep_run) --plant $$plant --compare $$compare --jobs 2 --out $$out > $$out.log 2>&1; code=$$?; \
+	  grep -E 'lockstep: (\+test.*(PASS|FAIL)|stream|[0-9]+ runs)' $$out.log; \
+	  [ $$code = 1 ] || { echo "plant-streams: $$plant gave exit $$code in the $$compare comparison, not 1"; exit 1; }; \
+	  grep -h '^LOCKSTEP [0-9]* [a-z_]* ' $$out/*.log | sort -u -k3,3 | head -5; \
+	done; done
+	@echo "plant-streams: each plant changed the outputs; the lines above give the runs, words and shifts"

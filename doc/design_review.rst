@@ -11,7 +11,8 @@ release 1.1's layout, added DR-25 to DR-30, and its first layouts showed DR-31
 and DR-32. The plan of release 1.3, a change in metal alone on release 1.2's
 layout, added DR-33 to DR-38, and the plan of the 1.25 GHz grade, which folds
 both changes into the RTL and lays the block out anew at 800 ps, added DR-39 to
-DR-43. The last column names the testbench
+DR-43. The plan of release 2.0.1, which completes release 2.0's hand-off with
+the same layout, added DR-44 to DR-48. The last column names the testbench
 run, the flow step or the run that covers the row; the testbench's own guide
 lists what each run checks.
 
@@ -239,3 +240,28 @@ lists what each run checks.
      - high
      - The tile setup is a class of its own in the placed-timing table (``make path-classes``), and the use of the two spare cycles is decided from that table before any RTL change. The table at 800 ps met every class, so no RTL stage was added.
      - the placed-timing table by class (record "The 1.25 GHz grade, first layout"), the bench's line latency
+   * - DR-44
+     - Sign-off's DRC ranks the windows by their signal wires, so the windows over the SRAMs are seldom drawn, and about 44 of the die's 528 windows stay unjudged after 40 draws. A target that fails on any unjudged window fails every time.
+     - medium
+     - Twenty timed draws of the release GDS at a fixed ``-j`` beside the default one, before the release run. ``make drc-windows`` lists each window with its signal wire length, its kind and the first draw that judged it, and gives the judged share of the die's wire length and every window never judged. It fails on a missing report and on a draw of another GDS (``make drc-windows-bad``).
+     - record "DRC draws of release 2.0"
+   * - DR-45
+     - The ``banks`` run already reads the back lens bank through a solve and an allocation, and the front tile map and lens words beside twelve lines, and both surviving control mutants passed it. A register write cannot reach the cluster list, so a write-and-read-back test passes on the cluster-list mutant.
+     - high
+     - The survivors' run was replayed under each mutant: every read started 200 or 100 core cycles after the one before, so the reads met neither the renderer's tile reads (every 32 cycles) nor the allocator's lens writes. Each read now waits 0 to 7 idle register-port cycles first (section Runs of the testbench guide).
+     - ``make plant-bench``, which sees the ``banks`` run fail on each mutant and pass without one; sign-off's mutant check in the grade's draw
+   * - DR-46
+     - The cluster-list mutant also delays the detector, solver or allocator by a cycle, which the interface allows, so a cycle lockstep shows shifted outputs while the bench passes.
+     - medium
+     - The lockstep's stream comparison with the mutant planted gives the effect of the delay with its shift, and the renderer-read effect has its test in the ``banks`` run.
+     - ``make plant-streams``
+   * - DR-47
+     - The bench has twelve runs, sign-off's most, so a thirteenth fails the design check in CI.
+     - medium
+     - The new traffic goes into the ``banks`` run, and no run is added.
+     - CI
+   * - DR-48
+     - Draws without ``-j`` take every core and compete with the release run, and a window target inside ``make signoff`` fails on a clean checkout or runs the draws inside the release.
+     - medium
+     - The draws run first, at a fixed ``-j``, on release 2.0's GDS, and ``make drc-windows`` stays outside ``make signoff``.
+     - record "DRC draws of release 2.0", the release 2.0.1 run

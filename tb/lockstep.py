@@ -48,6 +48,8 @@ FRONT = 'rtl/lse_render_front.sv'
 FIFO = 'rtl/lse_out_fifo.sv'
 PORT = 'rtl/lse_reg_port.sv'
 REGBANK = 'rtl/lse_regbank.sv'
+SLICE = 'rtl/lse_color.sv'
+ALLOCATOR = 'rtl/lse_allocator.sv'
 PLANTS = {
     'phase-bit': [(TOP, '  assign phase_g_data = phase_data[1];',
                    '  assign phase_g_data = {phase_data[1][10 * GENERATORS - 1:11], ~phase_data[1][10], '
@@ -65,6 +67,14 @@ PLANTS = {
     'frames-bit': [(REGBANK, 'REG_FRAMES: read_data[15:0] = frames;', 'REG_FRAMES: read_data[15:1] = frames[15:1];')],
     'write-ack': [(PORT, "        reg_ack <= 1'b1;\n", "        reg_ack <= ~x_write;\n")],
     'scan-level': [(TOP, "  assign scan_out = '0;", "  assign scan_out = {7'd0, top_rst_n};")],
+
+    # Two of sign-off's control mutants, each in the one color slice where it was drawn
+    'cluster-claim': [(SLICE, '  assign mem_cl = mem_req && mem_sel == MEM_CLUSTER_LIST;',
+                       '  assign mem_cl = mem_req && (COLOR == 0 || mem_sel == MEM_CLUSTER_LIST);')],
+    'lens-grant': [(ALLOCATOR, 'module lse_allocator (', 'module lse_allocator #(\n  parameter int COLOR = 0\n) ('),
+                   (ALLOCATOR, '        LENS: begin\n          if (ln_req && ln_gnt) begin',
+                    '        LENS: begin\n          if (ln_req && (ln_gnt || COLOR == 1)) begin'),
+                   (SLICE, '  lse_allocator u_alloc (', '  lse_allocator #(\n    .COLOR(COLOR)\n  ) u_alloc (')],
 }
 
 PRINT_LOCK = threading.Lock()

@@ -203,6 +203,11 @@ module lse_tb;
     #(reg_sample_ps * 1ps);
   endtask
 
+  // Leave the register port idle for 0 to most cycles, so that accesses start at any core-clock phase
+  task automatic reg_idle(int most);
+    repeat (random_below(most + 1)) reg_slot();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Configuration shadow
 
@@ -1728,6 +1733,7 @@ module lse_tb;
     count = 0;
     while (!reads_stop) begin
       select = SELECT_LENS_A + (banks.front_bank[c] ^ 1);
+      reg_idle(7);
       write_register(REG_MEM_ADDR, {18'd0, 2'(c), 4'(select), 8'(random_below(256))});
       count++;
     end
@@ -1788,6 +1794,7 @@ module lse_tb;
       end
       begin
         while (!lines_stop) begin
+          reg_idle(7);
           if (reads % 2 == 0 || n == 0) begin
             // Pick a tile-map word of another row
             tries = 0;
