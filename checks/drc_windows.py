@@ -343,7 +343,8 @@ def read_draw(argument, release_sha, def_sha):
         raise Failure(f'draw {label}: drc_violations is {figures["drc_violations"]}')
 
     # Hold the draw to the release GDS. A draw run on the DRC check alone
-    # records no GDS, and its clips are compared with earlier draws' instead.
+    # records no GDS, so its copy of the final DEF is held to the release's,
+    # and its clips are compared with earlier draws' on the same windows.
     gds_keys = [key for key in report.get('inputs', {}) if key.endswith('final.gds')]
     if len(gds_keys) > 1:
         raise Failure(f'draw {label}: {len(gds_keys)} inputs end in final.gds')
@@ -616,7 +617,7 @@ def main():
             if draw['sha']:
                 source = f'GDS sha256 {draw["sha"]}'
             else:
-                source = (f'no GDS recorded, {len(matched)} clips equal to those of draw '
+                source = (f'no GDS recorded, its final DEF the release\'s, {len(matched)} clips equal to those of draw '
                           f'{", ".join(sorted(set(matched)))} on the same windows')
             say(f'draw {number} {draw["label"]}: {source}, {len(cells)} windows judged, {len(new)} new, '
                 f'drc_violations {draw["figures"]["drc_violations"]:g}, '

@@ -164,8 +164,9 @@ bench. It took 17 min 24 s on a fresh clone of commit a72a6ea, the release
 commit, beside release 1.3's rebuild run.
 
 `make signoff` builds the 1.25 GHz grade from a clean checkout to the GDS,
-reports placed timing by path class, signs it off with
-`signoff/chiniot_lse_fast.toml`, runs the project's own checks (the floorplan
+reports placed and routed timing by path class, runs the bench on the two
+planted control mutants and the lockstep comparisons with them, signs the grade
+off with `signoff/chiniot_lse_fast.toml`, runs the project's own checks (the floorplan
 and scan check, the clock report, port hold in both modes, scan shift, the
 four-state reset, the SLVT and hold-cell report and the power split, each with
 its broken inputs), builds and checks the hand-off views, draws
@@ -177,11 +178,17 @@ of `runs/signoff.csv` before the release bars compare with them.
 tree with release 1.3's patched copy byte for byte, as was done once at the
 fold (`make fold-check-bad` plants a difference), and `make lockstep` and
 `make lockstep-bad` run the lockstep comparison with release 1.3's RTL and its
-planted differences. Other targets: `make synth`, `make synth-g3` (the trial
+planted differences. `make plant-bench` runs the `banks` run on copies with
+each of the two planted control mutants, which it must fail, and without them,
+and `make plant-streams` compares the planted copies with release 1.3's RTL in
+the lockstep. `make drc-windows DRC_DRAWS="..."` lists the windows that
+sign-off's DRC draws judged, from the draws' own folders, and
+`make drc-windows-bad` sees it fail on broken draws; it stays outside
+`make signoff`. Other targets: `make synth`, `make synth-g3` (the trial
 count with three generators), `make floorplan`, `make place`, `make eco`,
 `make picture`, `make picture-routed`, `make picture-clock`, `make views`,
 `make views-check`, `make views-check-bad`, `make eq`, `make early`,
-`make bench`, `make path-classes`, `make port-hold`, `make slvt-hold`,
+`make bench`, `make path-classes`, `make path-classes-routed`, `make port-hold`, `make slvt-hold`,
 `make power-split` (sign-off's workload power by unit) and
 `make views-compare`. The SRAM clock duty (`tb/sram_duty.py`) runs by hand;
 `tb/README.rst` describes it and the lockstep comparison.
@@ -197,13 +204,13 @@ that the flow calls, their versions and the step each one runs are listed in
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking top-level testbench, simulation models of the macros, the lockstep comparison and the SRAM duty estimate |
+| `tb/` | self-checking top-level testbench, simulation models of the macros, the lockstep comparison, the bench runs on planted copies and the SRAM duty estimate |
 | `model/` | bit-exact reference model and the test-case generator |
 | `tests/` | test cases, the scan shift and the four-state reset simulations |
 | `constraints/` | timing constraints for the functional and scan-shift modes |
 | `flow/` | layout scripts: floorplan, pins, power grid, scan, placement and spare cells, clock tree, routing, ECO, GDS, hand-off views |
-| `checks/` | the project's own checks: floorplan and scan, path classes, clock skew and insertion, hold-buffer and SLVT shares, port hold, SLVT and hold cells, power split, hand-off views |
-| `releases.mk` | the earlier releases' trees, the fold check and the lockstep comparison with release 1.3 |
+| `checks/` | the project's own checks: floorplan and scan, placed and routed path classes, DRC windows judged, clock skew and insertion, hold-buffer and SLVT shares, port hold, SLVT and hold cells, power split, hand-off views |
+| `releases.mk` | the earlier releases' trees, the fold check, the lockstep comparison with release 1.3 and the planted mutants |
 | `signoff/` | the sign-off configuration of the 1.25 GHz grade and the specification's locked limits |
 | `doc/` | specification, interface, design review, integration notes with the hand-off views, pictures |
 | `runs/` | table of runs and a record of each run that decided something |
