@@ -25,7 +25,9 @@ The 1.25 GHz grade
 ------------------
 
 Every figure in this section comes from the release run of release 2.0 (the
-run record "Release 2.0 run"). The grade runs ``clk`` at 1.25 GHz (800 ps) and
+run record "Release 2.0 run"), but the routed timing by path class, which comes
+from the release 2.0.1 run. Release 2.0.1 has release 2.0's layout, byte for
+byte, and completes its hand-off. The grade runs ``clk`` at 1.25 GHz (800 ps) and
 ``reg_clk`` at 100 MHz. Its port budgets keep their shares of the period, on
 the assumption that the image pipeline and the drive block are closed at the
 same clock:
@@ -56,6 +58,44 @@ modes, and 11.1 ps inside (a scan path into
 parasitics. Setup keeps 21.5 ps at SS (``phase_r_ready`` into the red output
 FIFO's count). The ECO stage gave every endpoint at least 12 ps of hold at FF
 on the flow's own extraction.
+
+Routed timing by path class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same classes as the placed-timing table, timed on the routed design with
+propagated clocks and the flow's own extraction of the final layout
+(``final.spef``), one corner to a session (``make path-classes-routed`` in the
+release 2.0.1 run). Each endpoint counts once, in the class of its worst path:
+
+==================== ========= ========== ========= ==========================================================
+Class                Endpoints Setup, SS  Hold, FF  Worst setup path at SS
+==================== ========= ========== ========= ==========================================================
+Tile setup           3,299     +14.6 ps   +12.0 ps  ``u_setup.distance[9]`` to ``phase_middle[15]``, blue
+South ports          660       +18.0 ps   +21.1 ps  ``phase_r_ready`` to the red output FIFO's ``count[0]``
+Forward difference   312       +24.2 ps   +18.4 ps  ``u_pixel.step[7]`` to ``phase[24]``, red generator 1
+Other                14,535    +30.2 ps   +12.1 ps  ``u_solve.budget[0]`` to ``fits``, red
+Running sum          84        +40.0 ps   +37.3 ps  ``u_solve.less`` to ``sum[26]``, green
+Lens and tile reads  84        +49.8 ps   no paths  blue ``u_lens_b`` to ``u_setup.offset_y[10]``
+SRAM reads           250       +68.5 ps   no paths  green drive table of generator 1 to ``u_regbank.mem_data[54]``
+SRAM gate enables    24        +78.4 ps   +111.9 ps ``u_regbank.mem_sel[0]`` to a green drive table's gate
+Register-bank reads  139       +79.9 ps   +39.6 ps  ``u_regbank.command_addr[1]`` to ``x_rdata[1]``
+North ports          39        +179.8 ps  +16.0 ps  ``u_lum.ready`` to ``lum_ready``
+==================== ========= ========== ========= ==========================================================
+
+The tile setup's carry chain limits the grade: 800 ps less its 14.6 ps is the
+minimum period of 785.42 ps at SS in the Liberty views, which are timed on the
+same extraction. Sign-off times the same layout on its own extraction, which
+gave 93.8 pF of net capacitance in the release 2.0 run against 101.7 pF in
+``final.spef``, and finds 21.5 ps of setup on the south port path above and 11.1 ps of hold (the scan path into
+``g_color[1].u_slice.u_render.g_gen[1].u_pixel.curve[7]``, which this table
+puts in the class "other" at +12.6 ps). The hold of the shift mode at FF is
+the same by class. No endpoint's worst hold path starts at an SRAM output.
+
+The ECO stage's 12 ps hold margin at FF is held on the flow's own extraction
+(the OpenRCX rules of the platform, its one model), in a session with the SS
+and FF corners of both modes loaded, and the finish stage's extraction of the
+final layout confirms it (12.0 ps at FF). On sign-off's extraction the margin
+keeps 11.1 ps.
 
 The timing models give the clock tree path from the clock pin to the
 registers at the smallest input slew:

@@ -25,11 +25,14 @@ fold                5d61833   --           --         --       --       --      
 1.25 GHz, run B     2d5ee92   slack        +21.5      0        +11.1 FF 0          0      7,266 um2    ``fast_first.rst``
 release 1.3 rebuild 114b3fc   release      +31.2      0        +11.9 FF 0          0      7,035 um2    ``release13_rebuild.rst``
 release 2.0         a72a6ea   release      +21.5      0        +11.1 FF 0          0      7,266 um2    ``release20.rst``
+DRC draws of 2.0    3abe6e1   DRC          --         --       --       --         0 (21) --           ``drc_draws.rst``
+release 2.0.1       13b2399   release      +21.5      0        +11.1 FF 0          0      7,266 um2    ``release201.rst``
 =================== ========= ============ ========== ======== ======== ========== ====== ============ =================================
 
 Cell area counts standard cells alone, without the 17,697 um2 of macros. The
 DRC count is the sign-off deck's markers beyond those of stock blocks, or the
-router's own markers where marked (fl). Runs from the fold on are at 800 ps,
+router's own markers where marked (fl); the DRC draws of release 2.0 give it
+for 21 draws beyond the default one. Runs from the fold on are at 800 ps,
 the 1.25 GHz grade, but the release 1.3 rebuild, which is at 941 ps. Stage
 "slack" means that sign-off ran only its slack, electrical and clocks checks
 on the routed layout (run B also its DRC, LVS, IR and power checks).
