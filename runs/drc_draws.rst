@@ -53,32 +53,32 @@ beyond those that stock blocks give:
    151 windows never judged, holding 50008 um (8.3%): 108 SRAM, 30 edge, 13 channel
    drc-windows: PASS
 
-===== ======= ============= ========== ====================
+===== ======= ============= =========== ====================
 Draw  Seed    Stock markers New windows Wire judged so far
-===== ======= ============= ========== ====================
-1     default 59,572        106        35.7%
-2     1       60,045        62         54.7%
-3     2       58,819        38         65.8%
-4     3       58,481        30         72.2%
-5     4       57,591        22         76.6%
-6     5       57,519        10         78.3%
-7     6       57,386        14         80.3%
-8     7       57,652        11         82.6%
-9     8       60,548        17         84.8%
-10    9       58,569        9          86.4%
-11    10      56,946        6          87.3%
-12    11      58,198        4          87.7%
-13    12      58,250        6          88.3%
-14    13      59,335        4          88.6%
-15    14      58,117        3          89.0%
-16    15      58,374        4          89.4%
-17    16      56,803        4          89.9%
-18    17      58,938        7          90.6%
-19    18      59,018        4          90.8%
-20    19      59,648        4          91.0%
-21    20      57,462        5          91.3%
-22    21      58,561        7          91.7%
-===== ======= ============= ========== ====================
+===== ======= ============= =========== ====================
+1     default 59,572        106         35.7%
+2     1       60,045        62          54.7%
+3     2       58,819        38          65.8%
+4     3       58,481        30          72.2%
+5     4       57,591        22          76.6%
+6     5       57,519        10          78.3%
+7     6       57,386        14          80.3%
+8     7       57,652        11          82.6%
+9     8       60,548        17          84.8%
+10    9       58,569        9           86.4%
+11    10      56,946        6           87.3%
+12    11      58,198        4           87.7%
+13    12      58,250        6           88.3%
+14    13      59,335        4           88.6%
+15    14      58,117        3           89.0%
+16    15      58,374        4           89.4%
+17    16      56,803        4           89.9%
+18    17      58,938        7           90.6%
+19    18      59,018        4           90.8%
+20    19      59,648        4           91.0%
+21    20      57,462        5           91.3%
+22    21      58,561        7           91.7%
+===== ======= ============= =========== ====================
 
 The stock markers lie in 15 to 18 rules that stock blocks break too. By kind,
 the draws judged 199 of the 212 channel windows (98.2% of their wire), 74 of
