@@ -8,16 +8,46 @@ the phase pattern of a 4096 x 2048 phase modulator, two pixels per cycle per
 color. It is a flat ASAP7 block with a 1.25 GHz core clock, a 100 MHz register
 port and 21 SRAMs. Release 1.3 is the same block's 1.0625 GHz grade.
 
-![Layout of release 2.0](doc/layout_routed.png)
+![Layout of release 2.0.1](doc/layout_routed.png)
 
-The picture shows the layout of release 2.0: red at the west, green in the
-middle under the clock pin, blue at the east, with the SRAM columns in light
+The picture shows the layout of release 2.0.1, which is release 2.0's: red at
+the west, green in the middle under the clock pin, blue at the east, with the SRAM columns in light
 green and the logic colored by unit. In each slice the columns are, from west
 to east, the row store, the cluster list and tile map back to back, and the
 lens banks and drive tables back to back, with the logic in the channels
 between.
 
-## Release 2.0
+## Release 2.0.1
+
+Release 2.0.1 is commit 13b2399. It completes release 2.0's hand-off and
+builds the same final DEF and GDS byte for byte (sha256 b00c8c1e and
+8f55831f), so only the testbench, its runs, the checks and the documents
+changed:
+
+- The `banks` run now leaves the register port idle for 0 to 7 random cycles
+  before each read beside the renderer and through the allocation. It catches
+  the two control mutants that release 2.0 left, a register read that claims
+  red's cluster list and green's lens write without its grant, and sign-off's
+  mutant check catches 20 of 20 in control logic (`make plant-bench`,
+  testbench guide, section Two control mutants).
+- Twenty-one DRC draws beyond the default one judged 377 of the die's 528
+  windows, with 91.7% of the signal wire, and found no marker beyond stock
+  blocks (record "DRC draws of release 2.0", `make drc-windows`).
+- The routed design is timed by path class with propagated clocks on the
+  flow's extraction (`make path-classes-routed`). The tile setup's carry chain
+  limits the grade with 14.6 ps at SS, which gives the Liberty's minimum period
+  of 785.42 ps, and the ECO stage's 12 ps hold margin holds on the same
+  extraction (integration notes, "Routed timing by path class").
+
+Its release run (record "Release 2.0.1 run") started from a fresh clone of
+that commit beside the project's folder and ran `make signoff
+SIGNOFF_FLAGS=--record` on 6 jobs after the DRC draws. It gave **SIGNOFF
+PASS** in both modes at SS, TT and FF (28 checks passed), and the project's
+own checks, the planted-mutant runs, the hand-off views with their checks and
+the release bars passed (29 checks passed, the record within 2%), in 121
+minutes.
+
+### Release 2.0
 
 Release 2.0 is commit a72a6ea, the block's 1.25 GHz grade. It has release
 1.3's function, ports, outline, pin positions and pin order, and is a drop-in
@@ -47,20 +77,25 @@ commit beside the project's folder, so that the lock is compared, and ran
 both modes at SS, TT and FF (28 checks passed), and the project's own checks,
 the hand-off views with their checks and the release bars passed (29 checks
 passed, the record within 2%), in 122 minutes after a first step that built
-the layout. Every figure in the release 2.0 column comes from that run (final
-DEF sha256 b00c8c1e), and every figure in the release 1.3 column from the
-release 1.3 run, which the release 1.3 rebuild run repeated to the same
-checksum. Figures on SRAM paths and the power rest on the typical-only fakeram
-views and are estimates.
+the layout (final DEF sha256 b00c8c1e). Release 2.0.1's run repeated every
+figure of it, but the control mutants (18 of 20 in release 2.0) and the time
+of the bench's runs.
 
-| Target | Required | Release 1.3, 1.0625 GHz | Release 2.0, 1.25 GHz |
+The release 1.3 column comes from the release 1.3 run, which the release 1.3
+rebuild run repeated to the same checksum, and the release 2.0.1 column from
+the release 2.0.1 run, but the 21 further DRC draws, which come from their
+record. Figures on SRAM paths and the power rest on the
+typical-only fakeram views and are estimates.
+
+| Target | Required | Release 1.3, 1.0625 GHz | Release 2.0.1, 1.25 GHz |
 |---|---|---|---|
-| Core clock | 941 ps for 1.3, 800 ps for 2.0 | 941 ps | 800 ps |
+| Core clock | 941 ps for 1.3, 800 ps for 2.0 and 2.0.1 | 941 ps | 800 ps |
 | Workload power at TT | 65 mW or less | 44.07 mW | 50.97 mW |
 | Design's own share of it (less the fixed SRAM power) | | 12.57 mW (less 1.5 mW a SRAM) | 13.91 mW (less 1.765 mW a SRAM) |
 | Setup at SS, both modes, extracted | slack 0 or more | +31.2 ps | +21.5 ps (`phase_r_ready`) |
 | Hold at FF, both modes, extracted | slack 0 or more | +11.9 ps (`reg_wdata[2]`) | +11.1 ps (scan input of `u_pixel.curve[7]`) |
-| Hold margin at FF by the ECO stage | 12 ps at every endpoint | no delay cell needed | 36 delay cells, no endpoint left under 12 ps |
+| Hold margin at FF by the ECO stage, on the flow's extraction | 12 ps at every endpoint | no delay cell needed | 36 delay cells, no endpoint left under 12 ps |
+| Routed setup at SS on the flow's extraction, limiting class | | | +14.6 ps, tile setup (Liberty minimum period 785.42 ps) |
 | Input hold at FF, own report | slack 0 or more | +11.9 ps, functional mode | +11.9 ps (`lum_data[1]`) in the functional and the shift mode |
 | Sustained phase pixels, three colors | 6.0 Gpix/s (1.3), 7.0 Gpix/s (2.0) or more | 6.376 Gpix/s | 7.500 Gpix/s |
 | Line-request latency | 16 cycles or less | 14 cycles at most | 14 cycles at most |
@@ -72,13 +107,13 @@ views and are estimates.
 | Hold buffers | under 10% of cell area | 2.91% | 3.26% |
 | SLVT share | 25% of cells or less | 0.45% | 0.69%, 1.64% at most in a unit (red renderer) |
 | Static IR drop | 3% per rail | 0.94% VDD, 1.09% VSS (1.5 mW a SRAM) | 1.26% VDD, 1.25% VSS (1.765 mW a SRAM) |
-| DRC beyond stock blocks | none | 0 (59,308 stock markers) | 0 (59,572 stock markers) |
+| DRC beyond stock blocks | none | 0 (59,308 stock markers) | 0 (59,572 stock markers); 0 in 21 more draws, 377 of 528 windows judged |
 | Cells | 50,000 planned, size check 75,000 | 37,342 after synthesis; 45,555 placed | 38,325 after synthesis; 47,855 placed |
 | Outline | die fixed at 433.728 x 111.780 um | goal met | goal met, the same pins and pin order |
 | Starting utilization | 52% | 51.98% at the floorplan, 53.93% routed | 52.19% at the floorplan, 54.44% routed |
 | Scan | full scan, 8 chains | 8,717 flops, chains of 1,089 to 1,093 | 8,717 flops, chains of 1,089 to 1,090, shift simulation passes |
 | Line and branch coverage | 90% | 99.5%, 99.1% | 99.5%, 99.1% |
-| Mutants caught | 85% of all, 70% in control | 27 of 30, 20 of 20 | 27 of 30, 18 of 20 |
+| Mutants caught | 85% of all, 70% in control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
 | Spare cells | about 1%, every register within 30 um | 22 used, 490 left | 512 in 32 clusters, every register within 27.6 um |
 
 SLVT comes from synthesis alone, and hold fixing from the route stage and the
@@ -88,28 +123,35 @@ at SS. The two meet at 89 endpoints, all but one in the renderers: the output
 FIFOs' words and valid flags behind `phase_*_ready`, and the generators'
 `step`, `phase` and `curve` registers. The closest of them keeps 29.6 ps of
 setup at SS and 34.1 ps of hold at FF (`make slvt-hold`, record "Release 2.0
-run"). At the SRAM inputs, 112 of 1,800 pins have both.
+run", repeated by the release 2.0.1 run). At the SRAM inputs, 112 of 1,800 pins have both.
 
-Open at the release:
+Open at the release, by class:
 
-- Five mutants survive the testbench: the three general ones of earlier
-  releases, and two of the control draw, which this configuration's name gave
-  anew (`mem_sel == MEM_CLUSTER_LIST` stuck at 1 in `lse_color`, and `ln_gnt`
-  stuck at 1 in the allocator). The testbench and its cases are locked, so no
-  test was added for them. Both bars are met.
-- The bench's twelve runs took 55 s together in the release run, where the
-  sign-off command aims at 40 s.
-- Sign-off's comparison of the RTL with the netlist rests 560 of 28,462
+- Verification. Three mutants of the general draw survive the testbench, as
+  in the earlier releases; the testbench guide gives why each changes
+  nothing at the ports that a run can aim at. The catch of each of the two
+  control mutants rests on a few meetings in one run (three tile-map reads and
+  two lens writes in the `banks` run), so another seed of that run could miss
+  them. Sign-off's comparison of the RTL with the netlist rests 560 of 28,462
   compare points on random cycles (8,188 of 8,748 registers' next states
-  proved).
-- The SRAM figures and the power are estimates on typical-only views, the
-  lockstep comparison starts from a zero state, and the block has not been
-  timed flat inside a chip. The clock trunk takes more than its 130 ps budget
-  at SS, as in release 1.1.
-- Sign-off's DRC deck judged 106 of the die's 528 windows at the default seed;
-  the other windows of the new layout were not drawn.
-- The placed-timing table by class is of the placed design with ideal clocks
-  and estimated wires; the routed design is judged by sign-off as a whole.
+  proved). The lockstep comparison starts from a zero state, and in its stream
+  comparison copy b's protocol is not judged.
+- Layout. The DRC draws left 151 of the die's 528 windows unjudged, with 8.3%
+  of the signal wire (50,008 um): 108 over the SRAMs, 30 on the die's edge and
+  13 in the channels, the most in the channel window at column 34, row 10
+  (1,830 um). The record "DRC draws of release 2.0" lists each. A draw run on
+  the DRC check alone records no GDS checksum, so the listing holds it to the
+  release's final DEF and to the default draw's clips instead.
+- Estimates and integration. The SRAM figures and the power rest on
+  typical-only views, and the block has not been timed flat inside a chip. The
+  clock trunk takes more than its 130 ps budget at SS, as in release 1.1.
+  Sign-off's extraction gives about 8% less net capacitance than the flow's,
+  so the ECO stage's 12 ps hold margin keeps 11.1 ps at sign-off.
+- Checks. The bench's twelve runs took 40.0 s together in the release run,
+  at sign-off's aim of 40 s, and their time follows the machine's load (55 s
+  in the release 2.0 run, 42 s in CI on the release commit). The shift-mode
+  input hold report moves the `scan_en` case to the scan flops' SE pins, so
+  it does not cover the lockup latch or the clock gates' own SE checks.
 
 `signoff/pending` is empty, and no locked limit misstates the requirements.
 The integration notes (`doc/integration.rst`, "The 1.25 GHz grade") give the
@@ -118,7 +160,8 @@ changes from release 1.3 for the chip.
 
 ## Earlier releases
 
-Main builds only the 1.25 GHz grade. Each earlier release is built from its
+Main builds only the 1.25 GHz grade, whose layout release 2.0 and release
+2.0.1 share. Each release of the 1.0625 GHz grade is built from its
 own tree, which `make` takes out of the repository's history into
 `build/releases/N` and builds there with a clean environment. A checkout
 without that history stops with a message. The trees carry their own limits
@@ -126,14 +169,15 @@ and configurations, and no file of the 1.25 GHz grade is read.
 
 | Release | Grade | Commit of its tree | Final DEF sha256 | Rebuild | Record |
 |---|---|---|---|---|---|
+| 2.0 | 1.25 GHz | a72a6ea | b00c8c1e | the same layout as release 2.0.1, `make gds` on main | "Release 2.0 run" |
 | 1.3 | 1.0625 GHz, `CONTROL.LOST_MASK` in metal on 1.2 | 114b3fc (release commit 33073f8) | f0995ec2 | `make release-1.3`; `make signoff-1.3` signs it off | "Release 1.3 run", "Release 1.3 rebuild run" |
 | 1.2 | 1.0625 GHz, `STATUS.CLUSTERS_LOST` and spares by ECO on 1.1 | 8d8614e | 71ecfb68 | `make release-1.2` | "Release 1.2 run" |
 | 1.1 | 1.0625 GHz, SRAM clock gates | 60afe34 | 93b2388b | `make release-1.1` | "Release 1.1 run" |
 | 1.0 | 1.0625 GHz | 35b8f8d | 95c52018 | `make release-1.0` | "Release 1.0 run" |
 
 Each `release-N` target builds that release's GDS and stops unless the final
-DEF has its recorded checksum. All four rebuilt to their checksums in this
-job, and `make signoff-1.3` rebuilt releases 1.1, 1.2 and 1.3 in release 1.3's
+DEF has its recorded checksum. All four rebuilt to their checksums at
+release 2.0, and `make signoff-1.3` rebuilt releases 1.1, 1.2 and 1.3 in release 1.3's
 tree and signed release 1.3 off with its own checks, views and release bars
 (record "Release 1.3 rebuild run"). To see a release with its own documents,
 read its tree in `build/releases/N`.
@@ -160,8 +204,8 @@ stage and GDS, the ECO stage's stop on a broken margin, the clock report on
 the layout's own parasitics, the scan shift simulation on the final netlist,
 the hand-off views with their check, and the lockstep comparison with release
 1.3's RTL, which runs once `rtl/` differs from it. It then waits for the
-bench. It took 17 min 24 s on a fresh clone of commit a72a6ea, the release
-commit, beside release 1.3's rebuild run.
+bench. It took 14 min 44 s on a fresh clone of commit 13b2399, release
+2.0.1's commit, with an empty home folder, beside the release 2.0.1 run.
 
 `make signoff` builds the 1.25 GHz grade from a clean checkout to the GDS,
 reports placed and routed timing by path class, runs the bench on the two
