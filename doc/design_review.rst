@@ -243,7 +243,7 @@ lists what each run checks.
    * - DR-44
      - Sign-off's DRC ranks the windows by their signal wires, so the windows over the SRAMs are seldom drawn, and about 44 of the die's 528 windows stay unjudged after 40 draws. A target that fails on any unjudged window fails every time.
      - medium
-     - Twenty timed draws of the release GDS at a fixed ``-j`` beside the default one, before the release run. ``make drc-windows`` lists each window with its signal wire length, its kind and the first draw that judged it, and gives the judged share of the die's wire length and every window never judged. It fails on a missing report and on a draw of another GDS (``make drc-windows-bad``).
+     - One timed draw and 20 further draws of the release GDS at a fixed ``-j`` beside the default one, before the release run. ``make drc-windows`` lists each window with its signal wire length, its kind and the first draw that judged it, and gives the judged share of the die's wire length and every window never judged. It fails on a missing report and on a draw of another GDS (``make drc-windows-bad``).
      - record "DRC draws of release 2.0"
    * - DR-45
      - The ``banks`` run already reads the back lens bank through a solve and an allocation, and the front tile map and lens words beside twelve lines, and both surviving control mutants passed it. A register write cannot reach the cluster list, so a write-and-read-back test passes on the cluster-list mutant.
