@@ -183,10 +183,11 @@ plant-bench:
 	[ -z "$$failed" ] || { echo "plant-bench: FAIL for$$failed"; exit 1; }
 	@echo "plant-bench: every plant failed its run, and the copy without a plant passed"
 
-# The script must report a run without a plant that is expected to fail
+# The script must report a run without a plant that is expected to fail. It
+# takes the folder of the copy without a plant, whose build is then reused.
 plant-bench-bad:
 	@mkdir -p $(PLANT_BENCH_DIR)
-	@$(plant_bench) --only banks --expect fail --out $(PLANT_BENCH_DIR)/bad > $(PLANT_BENCH_DIR)/bad.log 2>&1; \
+	@$(plant_bench) --only banks --expect fail --out $(PLANT_BENCH_DIR)/none > $(PLANT_BENCH_DIR)/bad.log 2>&1; \
 	  code=$$?; cat $(PLANT_BENCH_DIR)/bad.log; \
 	  [ $$code = 1 ] || { echo "plant-bench-bad: exit $$code, not 1, for a passing run expected to fail"; exit 1; }
 	@grep -q 'should give BENCH FAIL' $(PLANT_BENCH_DIR)/bad.log

@@ -234,15 +234,9 @@ if {$class_parasitics eq "placement"} {
 # such as an unused full-adder output or register-port input, have no wire to
 # extract.
 if {$class_parasitics eq "spef"} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
+  source checks/annotation.tcl
   set bare {}
-  foreach line [lrange [split $annotation \n] 1 end] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
-      continue
-    }
+  foreach name [unannotated_drivers] {
     set label [string map {\\ ""} $name]
     set driver [get_pins -quiet $name]
     set net NULL

@@ -61,15 +61,10 @@ if {[catch {read_spef $spef_file} message]} {
 puts "port hold: read $spef_file"
 
 # List the drivers that the SPEF leaves out, so that no reported path runs through one
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
+source checks/annotation.tcl
 set unannotated {}
-foreach line [lrange [split $annotation \n] 1 end] {
-  set name [string map {\\ ""} [string trim $line]]
-  if {$name ne "" && ![string match Found* $name]} {
-    dict set unannotated $name 1
-  }
+foreach name [unannotated_drivers] {
+  dict set unannotated [string map {\\ ""} $name] 1
 }
 set bare_paths 0
 

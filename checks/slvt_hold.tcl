@@ -217,15 +217,9 @@ puts "slvt hold: read $spef_file"
 # List the drivers that the SPEF leaves out. A full adder's CON output is
 # often left without a net, yet the path to SN runs through it, so drivers
 # without a net are dropped from the list.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
+source checks/annotation.tcl
 set unannotated {}
-foreach line [lrange [split $annotation \n] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
+foreach name [unannotated_drivers] {
   set driver [get_pins -quiet $name]
   if {$driver ne "" && [$driver net] eq "NULL"} {
     continue
