@@ -74,8 +74,10 @@ first pixel carries ``lum_sof``. Each 12-bit component belongs to one color.
   or after a complete frame) is taken and discarded, and ``DISCARDED`` is set.
 * ``lum_ready`` can also fall for a few cycles inside a frame while the
   highlight detector catches up with a full cluster list. After the 131,071st
-  pixel it falls for one cycle, and then in every other cycle until the last
-  pixel is taken, because a transfer is seen only one cycle after it happens.
+  pixel it stays high for one more cycle, so at full rate the last pixel follows
+  at once. From the cycle after that it is low in every other cycle until the
+  last pixel or a ``lum_sof`` is taken, and in the cycle after such a
+  ``lum_sof``, because a transfer is seen only one cycle after it happens.
 
 Phase output
 ~~~~~~~~~~~~
@@ -92,8 +94,9 @@ Line requests
 ~~~~~~~~~~~~~
 
 A request names one modulator line (``line_*_index``, 0 to 2047). The block
-holds at most one request beside the line it is sending. ``line_*_ready`` is low
-while such a request waits.
+holds at most one request beside the line it is sending. A line is being sent
+until its last word is taken at the port, so at most two lines are accepted and
+not fully sent. ``line_*_ready`` is low while such a request waits.
 
 With the color idle, the output FIFO empty and ``phase_*_ready`` high, the first
 word of the line is valid at the port no later than 16 cycles after the edge that
@@ -152,7 +155,8 @@ The port is a four-phase handshake on ``reg_clk``:
 Every access is performed exactly once and acknowledged once. ``reg_ack`` stays
 high until ``reg_req`` falls, whatever happens to the core meanwhile. An access
 takes about 4 ``reg_clk`` cycles and 6 core cycles from ``reg_req`` to
-``reg_ack``, more when it waits for an SRAM.
+``reg_ack``, more when it waits for an SRAM. ``reg_clk`` may stop between
+accesses, once ``reg_ack`` is low.
 
 Register map
 ~~~~~~~~~~~~
@@ -231,9 +235,11 @@ Both bits came to the block as changes to its 1.0625 GHz grade:
 had neither, and with the mask at 0, its reset value, every register behaves
 as in release 1.2. The 1.25 GHz grade has both, with the behavior given here.
 ``CLUSTERS`` and ``LEVEL`` change when the detector and the solver finish a
-frame. A configuration register takes effect when it is written. To give a frame
-one configuration, write them while ``lum_ready`` is low after a frame or before
-its ``lum_sof``.
+frame. A configuration register takes effect when it is written. ``BASE`` is
+taken with each pixel, ``THRESHOLD`` as each cell is judged, ``BUDGET`` when the
+solve starts, and ``BUDGET`` and ``FOCAL`` for the allocation when the solve
+ends. A frame uses one configuration if none of these is written from its
+``lum_sof`` until ``lum_ready`` rises after it.
 
 Drive tables
 ~~~~~~~~~~~~
@@ -264,8 +270,9 @@ SELECT Memory                              ``WORD``
 ====== =================================== ==========================================
 
 Other values of ``SELECT`` or ``COLOR`` read 0. For a 64-bit memory
-``MEM_DATA2`` and ``MEM_DATA3`` read 0. The word formats are in the
-specification, section Memories.
+``MEM_DATA2`` and ``MEM_DATA3`` read 0. Bank 0 is tile-map words 0 to 127 and
+lens bank A, bank 1 words 128 to 255 and lens bank B. The word formats are in
+the specification, section Memories.
 
 Frames and banks
 ----------------
@@ -283,11 +290,14 @@ line 0, as follows.
   starts line 0 a second time before all three have followed opens a new
   decision, and a color that still owes a swap makes it at its next line 0.
 * No allocation writes a back bank while a commit waits or any color still owes
-  its swap. The next frame's solve and allocation, and ``lum_ready``, wait
-  meanwhile. A waiting commit is never withdrawn.
+  its swap. The next frame's allocation and ``lum_ready`` wait meanwhile. Its
+  solve runs, so ``LEVEL`` and the cluster list's allocations change. A waiting
+  commit is never withdrawn.
 
 So the three colors always show the same luminance frame, every frame that is
-committed reaches the modulators, and a front bank is never written.
+committed reaches the modulators, and a front bank is never written. The drive
+block must start line 0 on every color, because a swap that one color owes holds
+every later frame.
 ``FRAMES`` counts commits. ``BANKS`` shows each color's front bank and whether it
 has swapped since reset.
 
@@ -305,7 +315,8 @@ Register access to the tile map or lens table   The renderer wins; the register 
 Allocator write against renderer read           The renderer wins and the allocator waits. No write is lost.
 ``DRIVE_DATA`` write while a line streams       The new word applies from some pixel of the line on; which
                                                 pixel is free.
-Line 0 of two colors in the same cycle          Both take part in the same decision.
+Line 0 of two colors in the same cycle          Both take part in the same decision, a new one if either
+                                                opens one.
 Commit and a line 0 in the same cycle           The line 0 decides on the state before the commit.
 Line request while a line streams               Held, answered after the current line's last word.
 ``lum_sof`` while a frame is being solved       Cannot happen: ``lum_ready`` is low.
@@ -331,10 +342,12 @@ Reset                 Minimum length          What it does alone
                                               acknowledged one keeps ``reg_ack`` high until ``reg_req``
                                               falls. After the reset, pixels are discarded until a
                                               ``lum_sof``.
-``reg_rst_n``         4 cycles of ``reg_clk`` ``reg_ack`` falls and stays low during the reset, and no
-(register port)                               request is taken. A request in progress is abandoned: a write
-                                              that the core has already performed stays done. The core and
-                                              its streams go on undisturbed.
+``reg_rst_n``         4 cycles of ``reg_clk`` ``reg_ack`` falls at the first ``reg_clk`` edge of the reset and
+(register port)                               stays low until the reset ends, and no request is taken. A
+                                              request in progress is abandoned: a write that the core has
+                                              already performed stays done. A request still high when the
+                                              reset ends is taken then. The core and its streams go on
+                                              undisturbed.
 ===================== ======================= ===============================================================
 
 The core reset's length covers the synchronizer, the slice reset register, the

@@ -184,10 +184,13 @@ Cycle     Step
 Line 0 first asks the frame control unit whether to swap, which adds one cycle.
 
 ``GENERATORS`` (per color, 2 to 3) sets the number of pixel generators and drive
-tables. Two give the 20-bit streams and 21 SRAMs of this block. Trial synthesis
-counted about 37,400 cells at two generators and 42,700 at three, both well
-below the 50,000 first planned, so ``GENERATORS`` is 2 and the planned size is
-corrected to about 37,000 cells rather than the ports widened.
+tables. Two give the 20-bit streams and 21 SRAMs of this block. With three,
+``phase_*_data`` has 30 bits, word ``m`` holds pixels ``3m``, ``3m+1`` and
+``3m+2`` in bits 9:0, 19:10 and 29:20, a line is 1,366 words, and the last
+word's two places past pixel 4095 hold 0. Trial synthesis counted about 37,400
+cells at two generators and 42,700 at three, both well below the 50,000 first
+planned, so ``GENERATORS`` is 2 and the planned size is corrected to about
+37,000 cells rather than the ports widened.
 
 Memories
 --------
