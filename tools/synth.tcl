@@ -112,6 +112,19 @@ proc block_path {name} {
   return [list [lindex $path 0]]
 }
 
+# Flops with an asynchronous clear: the reset synchronizers, and the port flops
+# that the core reset clears at once, which the layout gives a scan multiplexer
+set clear_flops {{^u_rst_(core|reg|core_reg)\.} {^u_lum\.ready\$} {\.u_front\.line_ready\$} {\.u_fifo\.out_valid\$}}
+
+proc clear_flop_allowed {name} {
+  foreach pattern $::clear_flops {
+    if {[regexp $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Count cells per block
 array set count {}
 array set vt_count {R 0 L 0 SL 0}
@@ -136,8 +149,8 @@ foreach {master name} $instances {
   }
 
   # Check the register and clock-gate types
-  if {[string match DFFASR* $master] && ![regexp {^u_rst_(core|reg)\.} $name]} {
-    lappend findings "$name: asynchronous flop $master outside the reset synchronizers"
+  if {[string match DFFASR* $master] && ![clear_flop_allowed $name]} {
+    lappend findings "$name: asynchronous flop $master outside the reset synchronizers and port flops"
   }
   if {$kind eq "register" && ![regexp {^DFF(HQNx[123]|ASRHQNx1)_ASAP7_75t_R$} $master]} {
     lappend findings "$name: flop $master has no scan twin"
