@@ -335,10 +335,12 @@ Reset                 Minimum length          What it does alone
 ``rst_n`` (core)      16 cycles of ``clk``    Every core register returns to its reset value, every frame,
                                               solve, allocation, line and output word in progress is
                                               dropped, and every valid mark (front banks, commit, drive
-                                              tables loaded) is cleared. SRAM contents survive. During the
-                                              reset ``lum_ready`` and ``line_*_ready`` are low and no phase
-                                              word is valid. A register request that was not yet
-                                              acknowledged waits and is served after the reset. An
+                                              tables loaded) is cleared. SRAM contents survive. From the
+                                              moment ``rst_n`` falls, ``lum_ready`` and ``line_*_ready`` are
+                                              low and no phase word is valid, so no transfer is taken at
+                                              any edge of the reset. A register request that was not yet
+                                              acknowledged when ``rst_n`` fell waits and is served after the
+                                              reset, even if the core had performed it before. An
                                               acknowledged one keeps ``reg_ack`` high until ``reg_req``
                                               falls. After the reset, pixels are discarded until a
                                               ``lum_sof``.

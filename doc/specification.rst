@@ -248,9 +248,17 @@ synchronizer, and the acknowledge returns through another. Address, write data
 and read data are held stable by the handshake while they cross, and are taken
 only behind the synchronized request or acknowledge.
 
-Each domain has its own reset synchronizer, with an asynchronous assert. The
-synchronized core reset is registered again in each color slice and acts
-synchronously, because ASAP7 scan flip-flops have no asynchronous reset. Every
+Each domain has its own reset synchronizer, with an asynchronous assert, and a
+third brings the core reset onto ``reg_clk``. The synchronized core reset is
+registered again in each color slice and acts synchronously, because ASAP7 scan
+flip-flops have no asynchronous reset. The port registers behind ``lum_ready``,
+``line_*_ready`` and ``phase_*_valid`` are the exception. The synchronized core
+reset also clears them asynchronously, so that no port takes a transfer at an
+edge where ``rst_n`` is already low, and the layout gives each a scan
+multiplexer in front of its data pin. The register port raises ``reg_ack`` only
+while its copy of the core reset is released. An acknowledge that crosses while
+the core reset asserts may belong to an access that the reset undid, so the
+request stays up and the core serves it again after the reset. Every
 unit and generator, every SRAM clock pin and the register bank has its own
 clock gate (``lse_clock_gate``, around ICGx1), whose enable is forced on while
 its slice is in reset, so every gated register sees the reset. Its test enable
@@ -268,11 +276,11 @@ during a register access. Their gate opens in the cycle in which an access
 starts and stays open until the bank returns to idle. The handshake state, the
 acknowledge, ``STATUS`` and the memory request stay on ``clk``.
 
-All registers but the two reset synchronizers and the unused spare flops are
+All registers but the three reset synchronizers and the unused spare flops are
 scanned, in eight chains. The
 register-clock registers end chain 7 behind a lockup latch. In shift mode the
 tester drives ``clk`` and ``reg_clk`` from one 10 ns source in phase.
-``scan_mode`` holds both synchronized resets inactive.
+``scan_mode`` holds the synchronized resets inactive.
 
 Floorplan and clocking
 ----------------------

@@ -48,6 +48,7 @@ module chiniot_lse #(
   // reset synchronizers
   logic core_rst_n;
   logic port_rst_n;
+  logic core_reg_rst_n;
 
   lse_reset_sync u_rst_core (
     .clk(clk),
@@ -61,6 +62,15 @@ module chiniot_lse #(
     .rst_in_n(reg_rst_n),
     .scan_mode(scan_mode),
     .rst_out_n(port_rst_n)
+  );
+
+  // The register port sees the core reset at once, so that it never
+  // acknowledges an access that the reset may have undone.
+  lse_reset_sync u_rst_core_reg (
+    .clk(reg_clk),
+    .rst_in_n(rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(core_reg_rst_n)
   );
 
   // reset register of the shared units
@@ -81,6 +91,7 @@ module chiniot_lse #(
   lse_reg_port u_regport (
     .reg_clk(reg_clk),
     .reg_rst_n(port_rst_n),
+    .core_rst_n(core_reg_rst_n),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -185,6 +196,7 @@ module chiniot_lse #(
   lse_lum_in u_lum (
     .clk(clk),
     .rst_n(top_rst_n),
+    .clear_n(core_rst_n),
     .lum_valid(lum_valid),
     .lum_ready(lum_ready),
     .lum_sof(lum_sof),

@@ -425,6 +425,7 @@ module lse_color #(
   ) u_render (
     .clk(clk),
     .rst_n(rst_n),
+    .clear_n(rst_in_n),
     .scan_en(scan_en),
     .cfg_wave(wave_q),
     .cfg_fixed_code(fixed_code_q),

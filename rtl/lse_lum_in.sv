@@ -2,6 +2,7 @@
 module lse_lum_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear_n,
 
   input  logic        lum_valid,
   output logic        lum_ready,
@@ -118,8 +119,12 @@ module lse_lum_in (
   // keep room for the pixels already in flight
   assign room = ({1'b0, queue_count} + 4'(push) + 4'(ready)) <= 4'(DEPTH - 1);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // The core reset clears ready at once, so that no pixel is taken at an edge
+  // where rst_n is already low.
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      ready <= 1'b0;
+    end else if (!rst_n) begin
       ready <= 1'b0;
     end else begin
       ready <= ~waiting_next & ~closing & room;

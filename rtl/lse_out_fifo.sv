@@ -5,6 +5,7 @@ module lse_out_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear_n,
 
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -38,9 +39,12 @@ module lse_out_fifo #(
   assign keep = push & ~direct;
   assign refill = pop & ~store_empty;
 
-  // load the head entry
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // Load the head entry. The core reset clears out_valid at once, so that no
+  // word is taken at an edge where rst_n is already low.
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      out_valid <= 1'b0;
+    end else if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (direct || refill) begin
       out_valid <= 1'b1;

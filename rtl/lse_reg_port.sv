@@ -2,6 +2,7 @@
 module lse_reg_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        core_rst_n,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -52,7 +53,11 @@ module lse_reg_port (
   // A request is taken only once the core has dropped the previous acknowledge,
   // because the core lowers it a few cycles after reg_ack may already have fallen.
   assign take = request & ~reg_ack & ~xreq & ~ack_seen;
-  assign answer = xreq & ack_seen;
+
+  // An acknowledge seen after the core reset asserted may belong to an access
+  // that the reset undid. The request then stays up and is answered only once
+  // the reset has ended, so the core serves it again after the reset.
+  assign answer = xreq & ack_seen & core_rst_n;
 
   // hold the access while it crosses
   always_ff @(posedge reg_clk) begin
@@ -69,9 +74,11 @@ module lse_reg_port (
       xreq <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
+      // reg_ack also clears xreq, so that a core reset that asserts at the
+      // acknowledging edge cannot leave both high
       if (take) begin
         xreq <= 1'b1;
-      end else if (answer) begin
+      end else if (answer || reg_ack) begin
         xreq <= 1'b0;
       end
 

@@ -3,6 +3,7 @@ module lse_render_front (
   input  logic         clk,
   input  logic         gclk,
   input  logic         rst_n,
+  input  logic         clear_n,
 
   input  logic         drive_loaded,
 
@@ -94,9 +95,19 @@ module lse_render_front (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lines <= 2'd0;
-      line_ready <= 1'b0;
     end else begin
       lines <= lines_next;
+    end
+  end
+
+  // The core reset clears line_ready at once, so that no request is taken at
+  // an edge where rst_n is already low.
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      line_ready <= 1'b0;
+    end else if (!rst_n) begin
+      line_ready <= 1'b0;
+    end else begin
       line_ready <= (lines_next + 2'(line_ready)) <= 2'd1;
     end
   end

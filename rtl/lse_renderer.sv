@@ -5,6 +5,7 @@ module lse_renderer #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    clear_n,
   input  logic                    scan_en,
 
   input  logic [11:0]             cfg_wave,
@@ -111,6 +112,7 @@ module lse_renderer #(
     .clk(clk),
     .gclk(front_clk),
     .rst_n(rst_n),
+    .clear_n(clear_n),
     .drive_loaded(drive_loaded),
     .line_valid(line_valid),
     .line_ready(line_ready),
@@ -247,6 +249,7 @@ module lse_renderer #(
   ) u_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .clear_n(clear_n),
     .push(word_valid),
     .push_data({word_last, codes}),
     .out_valid(phase_valid),
