@@ -13,7 +13,7 @@ set target_halo 2.0
 set target_chains 8
 set target_balance_pct 10.0
 set target_tail_clock reg_clk
-set synchronizers {u_rst_core.* u_rst_reg.*}
+set synchronizers {u_rst_core.* u_rst_reg.* u_rst_core_reg.*}
 
 # Columns of a slice from west to east, and the side their pins face
 set column_order {row_store cluster_list tile_map lens_b drive_1}
@@ -385,7 +385,20 @@ result "routing layers" [expr {[llength $wrong] == 0}] \
 
 # Scan chains
 proc sequential {inst} {
-  return [string match {[DS]DF*} [[$inst getMaster] getName]]
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# The flop behind a scan multiplexer's scan input, or nothing
+proc muxed_flop {inst pin} {
+  if {![string match scan_mux_* [$inst getName]] || $pin ne "A2"} {
+    return ""
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [sequential [$iterm getInst]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 proc latch {inst} {
@@ -494,6 +507,8 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
       set pin [[$load getMTerm] getName]
       if {([sequential $inst] && $pin eq "SI") || ([latch $inst] && $pin eq "D")} {
         lappend next $inst
+      } elseif {[muxed_flop $inst $pin] ne ""} {
+        lappend next [muxed_flop $inst $pin]
       }
     }
     if {$ended} {

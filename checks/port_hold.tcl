@@ -89,6 +89,11 @@ if {$mode eq "shift" && $scan_enable_case eq "flops"} {
     fail "no scan flop (SDFH*) has an SE pin"
   }
 
+  # Flops with a clear take scan_en at their scan multiplexer and its inverter
+  set mux_pins [concat [get_pins -quiet scan_mux_*/A1] [get_pins -quiet scan_mux_*_inverter/A]]
+  set scan_enable_pins [concat $scan_enable_pins $mux_pins]
+  set mux_names [lmap pin $mux_pins {get_full_name $pin}]
+
   # Stop if scan_en reaches anything but SE pins, which would lose its constant here
   set nets [list [get_nets scan_en]]
   set reached 0
@@ -98,14 +103,14 @@ if {$mode eq "shift" && $scan_enable_case eq "flops"} {
       set instance [$pin instance]
       if {[regexp {^(BUF|HB)} [get_property $instance ref_name]]} {
         lappend nets [get_nets -of_objects [get_pins -of_objects $instance -filter "direction == output"]]
-      } elseif {[get_property $pin lib_pin_name] eq "SE"} {
+      } elseif {[get_property $pin lib_pin_name] eq "SE" || [get_full_name $pin] in $mux_names} {
         incr reached
       } else {
         fail "scan_en reaches [get_full_name $pin], which is no SE pin"
       }
     }
   }
-  puts "port hold: scan_en reaches $reached SE pins of scan flops and clock gates"
+  puts "port hold: scan_en reaches $reached pins, the SE pins of scan flops and clock gates and [llength $mux_pins] of scan multiplexers"
   trace add execution set_case_analysis leave move_scan_enable_case
 }
 

@@ -80,10 +80,12 @@ export SPARE_FREE_AREA = 12
 # Scan
 export SCAN_CHAINS = 8
 export SCAN_BALANCE_PCT = 10
-export SCAN_EXCLUDE = u_rst_core.* u_rst_reg.*
+export SCAN_EXCLUDE = u_rst_core.* u_rst_reg.* u_rst_core_reg.*
 export SCAN_NO_CHAIN_END = *u_sync_*.stage*
 export SCAN_TAIL_CLOCK = reg_clk
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_MUX_CELL = AO22x1_ASAP7_75t_R
+export SCAN_MUX_INVERTER = INVx1_ASAP7_75t_R
 export SCAN_COLUMN_WIDTH = 10
 
 # Picture

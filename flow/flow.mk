@@ -51,8 +51,9 @@ CHECK_RUN = $(OPENROAD) -no_init -no_splash -exit checks/floorplan_check.tcl
 check-floorplan: $(LAYOUT_DIR)/placed.odb
 	FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(LAYOUT_DIR)/placed.def $(CHECK_RUN)
 
-# The check must fail on a flipped macro, on a moved pin and on a wrong setting,
-# and the floorplan must stop where the cells overfill the core
+# The check must fail on a flipped macro, on a moved pin, on a flop with a clear
+# cut from its scan multiplexer and on a wrong setting, and the floorplan must
+# stop where the cells overfill the core
 BAD_DIR = $(LAYOUT_DIR)/bad
 
 check-floorplan-bad: $(LAYOUT_DIR)/placed.odb
@@ -69,6 +70,13 @@ check-floorplan-bad: $(LAYOUT_DIR)/placed.odb
 	@! FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(BAD_DIR)/moved.def $(CHECK_RUN) > $(BAD_DIR)/moved.log 2>&1 \
 	  || { echo "check: a moved pin passed"; exit 1; }
 	@grep "check: FAIL" $(BAD_DIR)/moved.log
+	@echo "check: cutting the luminance port's ready flop from its scan multiplexer"
+	@sed '/^ *- scan_mux_[0-9]*_out /s/( u_lum\.ready[^ ]* D ) //' \
+	  $(LAYOUT_DIR)/placed.def > $(BAD_DIR)/unmuxed.def
+	@! cmp -s $(LAYOUT_DIR)/placed.def $(BAD_DIR)/unmuxed.def || { echo "check: no scan multiplexer feeds u_lum.ready"; exit 1; }
+	@! FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(BAD_DIR)/unmuxed.def $(CHECK_RUN) > $(BAD_DIR)/unmuxed.log 2>&1 \
+	  || { echo "check: a flop cut from its scan multiplexer passed"; exit 1; }
+	@grep "check: FAIL scan chains" $(BAD_DIR)/unmuxed.log
 	@echo "check: routing signals up to M9"
 	@! MAX_ROUTING_LAYER=M9 FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(LAYOUT_DIR)/placed.def $(CHECK_RUN) > $(BAD_DIR)/layer.log 2>&1 \
 	  || { echo "check: a signal layer of M9 passed"; exit 1; }

@@ -25,6 +25,63 @@ proc scan_excluded {inst} {
   return 0
 }
 
+# Flops with an asynchronous clear have no scan twin
+proc clear_flop {inst} {
+  return [string match DFFASR* [[$inst getMaster] getName]]
+}
+
+# Put a scan multiplexer in front of a flop with an asynchronous clear. Its
+# clear stays, and scan_mode holds it inactive in test.
+proc scan_mux {inst scan_enable index} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set name scan_mux_$index
+  set mux [odb::dbInst_create $block [$db findMaster $::env(SCAN_MUX_CELL)] $name]
+  set inverter [odb::dbInst_create $block [$db findMaster $::env(SCAN_MUX_INVERTER)] ${name}_inverter]
+  set enable_n [odb::dbNet_create $block ${name}_enable_n]
+  set output [odb::dbNet_create $block ${name}_out]
+
+  # A1 and A2 pass the scan input, B1 and B2 the flop's own data
+  set data [[$inst findITerm D] getNet]
+  [$inst findITerm D] disconnect
+  [$inst findITerm D] connect $output
+  [$mux findITerm Y] connect $output
+  [$mux findITerm B2] connect $data
+  [$mux findITerm B1] connect $enable_n
+  [$mux findITerm A1] connect $scan_enable
+  [$inverter findITerm A] connect $scan_enable
+  [$inverter findITerm Y] connect $enable_n
+}
+
+# Find the scan multiplexer in front of a flop, or nothing
+proc scan_mux_of {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match scan_mux_* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A scan flop, or a flop with a clear behind its scan multiplexer
+proc scan_cell {inst} {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  return [expr {[clear_flop $inst] && [scan_mux_of $inst] ne ""}]
+}
+
+proc scan_input {inst} {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    return [$inst findITerm SI]
+  }
+  return [[scan_mux_of $inst] findITerm A2]
+}
+
 # Replace every flop but the excluded ones by its scan twin
 proc scan_swap {} {
   set db [ord::get_db]
@@ -56,6 +113,15 @@ proc scan_swap {} {
     [$scan_flop findITerm SE] connect $scan_enable
   }
   puts "scan: swapped [llength $flops] flops to their scan twins"
+
+  set cleared 0
+  foreach inst [$block getInsts] {
+    if {[clear_flop $inst] && ![scan_excluded $inst]} {
+      scan_mux $inst $scan_enable $cleared
+      incr cleared
+    }
+  }
+  puts "scan: $cleared flops with a clear have a scan multiplexer"
 }
 
 # Follow a clock pin back through buffers and gates to its port
@@ -175,7 +241,7 @@ proc scan_stitch {} {
   set main {}
   set tail {}
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![scan_cell $inst]} {
       continue
     }
     set root [clock_root [$inst findITerm CLK]]
@@ -242,7 +308,7 @@ proc scan_stitch {} {
       set net [odb::dbNet_create $block "scan_in\[$k\]"]
       $scan_in connect $net
     }
-    [[lindex $flops 0] findITerm SI] connect $net
+    [scan_input [lindex $flops 0]] connect $net
 
     # Join each flop to the next, through the lockup latch at the tail. The
     # scan flops have only QN, so the data inverts at every hop.
@@ -250,9 +316,9 @@ proc scan_stitch {} {
       set previous [lindex $flops [expr {$i - 1}]]
       set flop [lindex $flops $i]
       if {$k == $last && $previous eq $launch} {
-        [$flop findITerm SI] connect $lockup_net
+        [scan_input $flop] connect $lockup_net
       } else {
-        [$flop findITerm SI] connect [output_net $previous]
+        [scan_input $flop] connect [output_net $previous]
       }
     }
 

@@ -184,12 +184,29 @@ dict for {name pins} $spare_pins {
   }
 }
 
+# Name a flop with a clear whose data comes through a scan multiplexer
+proc behind_scan_mux {name cell} {
+  if {![string match DFFASR* $cell]} {
+    return 0
+  }
+  foreach {pin net} [dict get $::instance_pins $name] {
+    if {$pin eq "D"} {
+      foreach other [dict get $::net_pins $net] {
+        if {[regexp {^scan_mux_[0-9]+$} $other]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Count the scan flops, leaving out unused spares
 set scan_flops {}
 set unused_flops 0
 set used_flops {}
 dict for {name cell} $cells {
-  if {![string match SDF* $cell]} {
+  if {![string match SDF* $cell] && ![behind_scan_mux $name $cell]} {
     continue
   }
   if {[dict exists $unused_spares $name]} {
@@ -265,7 +282,11 @@ puts "scan: empty models for [join [lsort [dict keys $physical]] {, }]"
 set simulated $netlist
 if {$broken_chain ne ""} {
   set flops [dict get $chains $broken_chain flops]
-  set victim [lindex $flops [expr {[llength $flops] / 2}]]
+  set index [expr {[llength $flops] / 2}]
+  while {$index < [llength $flops] - 1 && ![string match SDF* [dict get $cells [lindex $flops $index]]]} {
+    incr index
+  }
+  set victim [lindex $flops $index]
   set escaped [string map {\[ \\\[ \] \\\] . \\. $ \\$} $victim]
   set pattern "(\\\\$escaped\\s*\\(\[^;\]*?\\.SI\\()\[^)\]*\\)"
   if {[regsub $pattern $text "\\1 1'b0 )" text] != 1} {
@@ -279,7 +300,7 @@ if {$broken_chain ne ""} {
   set handle [open $simulated w]
   puts -nonewline $handle $text
   close $handle
-  puts "scan: tied the scan input of $victim, flop [expr {[llength $flops] / 2 + 1}] of chain $broken_chain, low in $simulated"
+  puts "scan: tied the scan input of $victim, flop [expr {$index + 1}] of chain $broken_chain, low in $simulated"
 }
 
 # Write the netlist's name and the chain lengths for the run
