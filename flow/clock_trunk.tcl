@@ -219,6 +219,30 @@ proc bisect_points {points indices parts} {
     [bisect_points $points [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
 }
 
+# Halve every part whose points spread wider than the span, as half the
+# perimeter of their box, so that no leaf wire grows long enough to slow the
+# clock edge at its far registers
+proc split_wide {points parts span} {
+  set result {}
+  foreach part $parts {
+    set xs {}
+    set ys {}
+    foreach index $part {
+      lassign [lindex $points $index] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $part] > 1 && $width > $span} {
+      set result [concat $result [split_wide $points [bisect_points $points $part 2] $span]]
+    } else {
+      lappend result $part
+    }
+  }
+  return $result
+}
+
 proc nearest_seed {point seeds} {
   lassign $point x y
   set best 0
@@ -758,7 +782,9 @@ proc build_local_trees {group_nets} {
     # Group the registers into leaves
     set leaf_points {}
     set leaf_members {}
-    foreach part [split_points [iterm_points $registers] $::env(CLOCK_LEAF_SINKS) 1] {
+    set points [iterm_points $registers]
+    set parts [split_points $points $::env(CLOCK_LEAF_SINKS) 1]
+    foreach part [split_wide $points $parts [ord::microns_to_dbu $::env(CLOCK_LEAF_SPAN)]] {
       set members {}
       foreach index $part {
         lappend members [lindex $registers $index]
