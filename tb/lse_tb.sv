@@ -890,6 +890,12 @@ module lse_tb;
   bit core_reset_active = 1'b1;
   longint core_reset_start = 0;
 
+  // The power-up reset starts from an unknown state, so its first four edges are not checked
+  longint reset_check_edge = 4;
+
+  // Whether the last engine step decided the transfers at the coming edge
+  bit engine_decided = 1'b0;
+
   // Luminance job
   bit lum_job_active = 1'b0;
   int lum_job_frame = 0;
@@ -967,6 +973,22 @@ module lse_tb;
 
   function automatic void request_all(int index);
     for (int c = 0; c < color_count; c++) request_line(c, index);
+  endfunction
+
+  // Record a line request taken at the given edge
+  function automatic void accept_request(int c, longint accept_edge);
+    int slot;
+    slot = accepted_tail[c] % ACCEPT_SLOTS;
+    accepted_index[c][slot] = line_index[c];
+    accepted_edge[c][slot] = accept_edge;
+    accepted_idle[c][slot] = outstanding[c] == 0 && ready_mode[c] == READY_ALWAYS;
+    accepted_tail[c]++;
+    outstanding[c]++;
+    request_head[c]++;
+    request_holding[c] = 1'b0;
+    if (accepted_count(c) > 2) begin
+      fail($sformatf("%s accepted a request while another one was already waiting", color_name(c)));
+    end
   endfunction
 
   // Drop every line in flight at a core reset
@@ -1066,10 +1088,10 @@ module lse_tb;
     end
     lum_valid = present;
     if (present && lum_ready !== 1'b1 && stream_open) lum_stalls++;
-    if (present && lum_ready === 1'b1) begin
+    if (present && lum_ready === 1'b1 && !core_reset_active) begin
       last_activity = now;
       lum_transfer_edge = now + 1;
-      if (!core_reset_active) lum_transfer(lum_sof, now + 1);
+      lum_transfer(lum_sof, now + 1);
       lum_job_sent++;
       lum_holding = 1'b0;
       if (lum_job_sent >= lum_job_count) lum_job_active = 1'b0;
@@ -1081,12 +1103,6 @@ module lse_tb;
   // Present line requests for one cycle
   function automatic void request_step(int c, longint now);
     bit present;
-    int slot;
-    if (core_reset_active && now < core_reset_start + 4) begin
-      line_valid[c] = 1'b0;
-      request_holding[c] = 1'b0;
-      return;
-    end
     present = request_holding[c];
     if (!present && request_count(c) > 0) begin
       if (request_gap_percent[c] == 0 || random_below(100) >= request_gap_percent[c]) begin
@@ -1096,19 +1112,26 @@ module lse_tb;
     end
     line_valid[c] = present;
     if (present && line_ready[c] === 1'b1 && !core_reset_active) begin
-      slot = accepted_tail[c] % ACCEPT_SLOTS;
-      accepted_index[c][slot] = line_index[c];
-      accepted_edge[c][slot] = now + 1;
-      accepted_idle[c][slot] = outstanding[c] == 0 && ready_mode[c] == READY_ALWAYS;
-      accepted_tail[c]++;
-      outstanding[c]++;
-      request_head[c]++;
-      request_holding[c] = 1'b0;
-      if (accepted_count(c) > 2) begin
-        fail($sformatf("%s accepted a request while another one was already waiting", color_name(c)));
-      end
+      accept_request(c, now + 1);
     end else begin
       request_holding[c] = present;
+    end
+  endfunction
+
+  // Present the waiting requests and the next pixel at once, between two engine steps
+  function automatic void present_now();
+    for (int c = 0; c < color_count; c++) begin
+      if (!request_holding[c] && request_count(c) > 0) begin
+        line_index[c] = request_fifo[c][request_head[c] % REQUEST_SLOTS];
+        line_valid[c] = 1'b1;
+        request_holding[c] = 1'b1;
+      end
+    end
+    if (!lum_holding && lum_job_active && lum_job_sent < lum_job_count) begin
+      lum_data = job_pixel(lum_job_first + lum_job_sent);
+      lum_sof = lum_job_sof && lum_job_sent == 0;
+      lum_valid = 1'b1;
+      lum_holding = 1'b1;
     end
   endfunction
 
@@ -1274,14 +1297,7 @@ module lse_tb;
                      lum_job_active ? lum_job_count - lum_job_sent : 0));
       finish_fail();
     end
-    if (core_reset_active) begin
-      if (now >= core_reset_start + 4) begin
-        if (lum_ready !== 1'b0) fail("lum_ready is not low during the core reset");
-        if (line_ready !== 3'b000) fail("line_*_ready is not low during the core reset");
-        if (phase_valid !== 3'b000) fail("a phase word is valid during the core reset");
-      end
-      return;
-    end
+    if (core_reset_active) return;
     if ($isunknown({lum_ready, line_ready, phase_valid})) begin
       fail("a stream handshake output is unknown");
     end
@@ -1309,9 +1325,39 @@ module lse_tb;
     end
   endfunction
 
+  // Check the stream outputs just before a clk edge. The core reset asserts asynchronously, so rst_n can fall
+  // after the engine's sample and the outputs must already be low at the next edge.
+  function automatic void clk_edge_step();
+    longint next_edge;
+    next_edge = edge_count + 1;
+    if (rst_n === 1'b0 && scan_mode === 1'b0 && edge_count >= reset_check_edge) begin
+      if (lum_ready !== 1'b0 || line_ready !== 3'b000 || phase_valid !== 3'b000) begin
+        fail($sformatf("clk edge %0d of the core reset: lum_ready %b, line_*_ready %b, phase_*_valid %b, %s",
+                       next_edge - core_reset_start, lum_ready, line_ready, phase_valid, "all must be low"));
+      end
+    end
+    if (engine_decided) return;
+
+    // Take what the engine did not decide on, as a drive block would
+    for (int c = 0; c < color_count; c++) begin
+      if (line_valid[c] === 1'b1 && line_ready[c] === 1'b1) begin
+        $display("  %s took line request %0d at cycle %0d, in the core reset", color_name(c), line_index[c],
+                 next_edge);
+        accept_request(c, next_edge);
+      end
+    end
+    if (lum_valid === 1'b1 && lum_ready === 1'b1) begin
+      $display("  pixel %0d of the job taken at cycle %0d, in the core reset", lum_job_sent, next_edge);
+      lum_job_sent++;
+      lum_holding = 1'b0;
+      if (lum_job_sent >= lum_job_count) lum_job_active = 1'b0;
+    end
+  endfunction
+
   function automatic void engine_step();
     longint now;
     now = edge_count;
+    engine_decided = !core_reset_active;
     core_monitor(now);
     lum_step(now);
     for (int c = 0; c < color_count; c++) begin
@@ -1527,6 +1573,8 @@ module lse_tb;
     rst_n = 1'b0;
     core_reset_active = 1'b1;
     core_reset_start = edge_count;
+    reset_check_edge = edge_count;
+    engine_decided = 1'b0;
     flush_lines();
     reset_banks();
     reset_configuration();
@@ -1605,6 +1653,12 @@ module lse_tb;
   // Wait until every requested line has been received
   function automatic int lines_pending();
     return request_count(0) + outstanding[0] + request_count(1) + outstanding[1] + request_count(2) + outstanding[2];
+  endfunction
+
+  // Requests of every color that have no word yet
+  function automatic int lines_unanswered();
+    return request_count(0) + accepted_count(0) + request_count(1) + accepted_count(1) + request_count(2) +
+           accepted_count(2);
   endfunction
 
   task automatic wait_lines();
@@ -2655,6 +2709,11 @@ module lse_tb;
   // ---------------------------------------------------------------------------
   // Reset runs
 
+  function automatic string acknowledge_phrase(bit acknowledged);
+    if (acknowledged) return "acknowledged before the reset";
+    return "not acknowledged when the reset asserted";
+  endfunction
+
   // Sweep a reset over the cycles of one register write
   task automatic sweep_reset(int kind, int span);
     logic [31:0] value;
@@ -2664,10 +2723,11 @@ module lse_tb;
     realtime reset_time;
     bit done;
     bit acknowledged;
-    bit late;
     bit pair_write;
+    int acknowledged_count;
     string name;
     name = kind == 0 ? "core" : (kind == 1 ? "register-port" : "both");
+    acknowledged_count = 0;
     $display("sweeping the %s reset over a register access, %0d offsets", name, span);
     target = color_address(0, OFFSET_THRESHOLD);
     reg_quick = 1'b1;
@@ -2703,7 +2763,7 @@ module lse_tb;
         end
       join
       acknowledged = done && ack_time < reset_time;
-      late = done && ack_time >= reset_time + 3 * reg_period_ps * 1ps;
+      if (acknowledged) acknowledged_count++;
 
       // An access in the first cycle after the reset
       if (kind != 0) begin
@@ -2711,14 +2771,16 @@ module lse_tb;
       end
       if (pair_write) begin
         read_register(REG_DRIVE_INDEX, ignored);
-        if (kind == 0) begin
-          if (acknowledged && ignored[8:0] != 9'd0) fail("core reset: an acknowledged DRIVE_DATA write was repeated");
-          if (late && ignored[8:0] != 9'd1) fail("core reset: a waiting DRIVE_DATA write was not served once");
+
+        // The reset clears PAIR, and a write not yet acknowledged is performed once after it
+        if (kind == 0 && ignored[8:0] != (acknowledged ? 9'd0 : 9'd1)) begin
+          fail($sformatf("core reset at offset %0d, DRIVE_DATA write %s: PAIR is %0d, expected %0d", k,
+                         acknowledge_phrase(acknowledged), ignored[8:0], acknowledged ? 0 : 1));
         end
         if (kind == 1 && acknowledged && ignored[8:0] != 9'(prior + 1)) begin
           fail("register-port reset: a performed DRIVE_DATA write was lost");
         end
-        if (kind != 2 && ignored[8:0] != 9'(kind == 0 ? 0 : prior) && ignored[8:0] != 9'(kind == 0 ? 1 : prior + 1)) begin
+        if (kind == 1 && ignored[8:0] != 9'(prior) && ignored[8:0] != 9'(prior + 1)) begin
           fail($sformatf("%s reset at offset %0d: PAIR is %0d after one DRIVE_DATA write", name, k, ignored[8:0]));
         end
         if (kind == 2 && ignored[8:0] > 9'd1) begin
@@ -2728,9 +2790,10 @@ module lse_tb;
       end else begin
         read_register(target, ignored);
         if (kind == 0) begin
-          if (acknowledged && ignored != 32'h4000) fail("core reset: an acknowledged write was repeated after it");
-          if (late && ignored != value) fail("core reset: a waiting write was not served after it");
-          if (ignored != 32'h4000 && ignored != value) fail($sformatf("core reset at offset %0d: THRESHOLD is 0x%0h", k, ignored));
+          if (ignored != (acknowledged ? 32'h4000 : value)) begin
+            fail($sformatf("core reset at offset %0d, THRESHOLD write %s: THRESHOLD is 0x%0h, expected 0x%0h", k,
+                           acknowledge_phrase(acknowledged), ignored, acknowledged ? 32'h4000 : value));
+          end
         end else if (kind == 1) begin
           if (acknowledged && ignored != value) fail("register-port reset: a performed write was lost");
           if (ignored != prior && ignored != value) fail($sformatf("register-port reset at offset %0d: THRESHOLD is 0x%0h", k, ignored));
@@ -2740,6 +2803,58 @@ module lse_tb;
         cfg_threshold[0] = ignored[19:0];
       end
     end
+    $display("  %0d of %0d writes acknowledged before the reset", acknowledged_count, span);
+  endtask
+
+  // Sweep the core reset over the cycles of one register read. A read acknowledged before the reset returns the
+  // value from before it, and any other read the value after it.
+  task automatic sweep_core_reset_read(int span);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [9:0] address;
+    realtime reset_time;
+    bit done;
+    bit acknowledged;
+    int acknowledged_count;
+    $display("sweeping the core reset over a register read, %0d offsets", span);
+    reg_quick = 1'b1;
+    acknowledged_count = 0;
+    for (int k = 0; k < span; k++) begin
+
+      // Set DISCARDED with a pixel outside a frame, or give THRESHOLD a value other than its reset value
+      if (k % 2 == 0) begin
+        address = REG_STATUS;
+        stream(1, 0, 1, 1'b0, 0);
+        cycle(4);
+        old_value = {29'd0, status_lost, status_discarded, status_short};
+        new_value = 32'h0;
+      end else begin
+        address = color_address(0, OFFSET_THRESHOLD);
+        write_register(address, 32'h6_0000 + k);
+        old_value = 32'h6_0000 + k;
+        new_value = 32'h4000;
+      end
+
+      reset_time = 0;
+      fork
+        reg_access(1'b0, address, 32'h0, data, done);
+        begin
+          while (!request_raised) @(posedge clk);
+          repeat (k) @(posedge clk);
+          #((sample_ps + 5) * 1ps);
+          reset_time = $realtime;
+          core_reset(16);
+        end
+      join
+      acknowledged = done && ack_time < reset_time;
+      if (acknowledged) acknowledged_count++;
+      if (data != (acknowledged ? old_value : new_value)) begin
+        fail($sformatf("core reset at offset %0d, read of 0x%03h %s: read 0x%0h, expected 0x%0h", k, address,
+                       acknowledge_phrase(acknowledged), data, acknowledged ? old_value : new_value));
+      end
+    end
+    $display("  %0d of %0d reads acknowledged before the reset", acknowledged_count, span);
   endtask
 
   // Resets at their minimum length with a transfer on every port in the first cycle after
@@ -2781,6 +2896,47 @@ module lse_tb;
       check_status_register();
       write_register(REG_STATUS, 32'h3);
     end
+  endtask
+
+  // Raise a line request on every color and a lum_sof pixel in the cycle in which rst_n falls, between two clk
+  // edges, and hold them through the reset
+  task automatic transfers_across_reset_fall();
+    int waited;
+    longint release_edge;
+    $display("line requests and a lum_sof raised as the core reset asserts");
+    cycle();
+    core_reset_assert();
+    request_all(5);
+    start_lum_job(1, 0, 100, 1'b1, 0);
+    present_now();
+    cycle(16);
+    core_reset_release();
+    release_edge = edge_count;
+
+    // Wait for the first word of every line
+    waited = 0;
+    while (lines_unanswered() > 0 && waited < 40) begin
+      cycle();
+      waited++;
+    end
+    for (int c = 0; c < color_count; c++) begin
+      if (request_count(c) + accepted_count(c) > 0) begin
+        fail($sformatf("%s line 5, raised as the core reset asserted, has no word 40 cycles after the reset",
+                       color_name(c)));
+      end else begin
+        $display("  %s line 5: first word %0d cycles after the reset", color_name(c),
+                 line_first_edge[c] - release_edge);
+      end
+    end
+    if (lines_unanswered() > 0) flush_lines();
+    wait_lines();
+    while (lum_job_active) cycle();
+
+    // The held lum_sof opened a frame, so this one cuts it short and no pixel was discarded
+    stream(1, 0, 10, 1'b1, 0);
+    cycle(4);
+    expect_register(REG_STATUS, 32'h1, "STATUS after a lum_sof held across the core reset");
+    write_register(REG_STATUS, 32'h3);
   endtask
 
   // Pulse both resets under scan_mode, which must hold them inactive
@@ -2827,6 +2983,7 @@ module lse_tb;
     first_cycle_transfers(1'b1, 1'b0);
     first_cycle_transfers(1'b0, 1'b1);
     check_all_registers("after the resets");
+    transfers_across_reset_fall();
 
     // A request raised during a core reset is served once after it
     $display("register write raised during a core reset");
@@ -2857,6 +3014,7 @@ module lse_tb;
 
     check_scan_mode();
     sweep_reset(0, 110);
+    sweep_core_reset_read(96);
     sweep_reset(1, 110);
     sweep_reset(2, 110);
     check_all_registers("after the sweeps");
@@ -3308,6 +3466,7 @@ module lse_tb;
     fork
       forever begin
         #((period_ps - period_ps / 2) * 1ps);
+        clk_edge_step();
         clk = 1'b1;
         #((period_ps / 2) * 1ps);
         clk = 1'b0;
