@@ -118,12 +118,14 @@ fold-check-bad: $(FOLD_COPY)/.patched
 	@! ( $(call fold_compare,$(FOLD_DIR)/bad) ) || { echo "fold-check-bad: the planted difference passed"; exit 1; }
 	@echo "fold-check-bad: the planted difference failed, as it must"
 
-# Lockstep comparison with release 1.3's RTL, which the fold commit holds as
-# plain sources. The stream comparison pairs each output stream's transfers in
-# order and states any shift in cycles.
+# Lockstep comparison with the reference RTL: release 1.3's function with the
+# core-reset mend of release 2.1, as the RTL stands at the mend's commit. The
+# stream comparison pairs each output stream's transfers in order and states
+# any shift in cycles. LOCKSTEP_COMMIT=5d61833eca5e15c167a719535471855283100e95
+# compares with release 1.3's RTL itself, which the fold commit holds.
 LOCKSTEP_DIR := build/lockstep
-LOCKSTEP_COMMIT := 5d61833eca5e15c167a719535471855283100e95
-LOCKSTEP_REFERENCE := $(LOCKSTEP_DIR)/release-1.3
+LOCKSTEP_COMMIT ?= 3df0fe5cbad551a1811f02e205ba0615938c3f3c
+LOCKSTEP_REFERENCE := $(LOCKSTEP_DIR)/reference-$(LOCKSTEP_COMMIT)
 LOCKSTEP_FAILING := phase-bit frames-bit write-ack scan-level
 LOCKSTEP_SHIFTED := line-ready-late phase-late
 lockstep_run = python3 tb/lockstep.py --reference $(LOCKSTEP_REFERENCE)
@@ -150,17 +152,17 @@ lockstep-bad: $(LOCKSTEP_REFERENCE)/.tree
 	done; done
 	@echo "lockstep-bad: every plant failed, and the two late plants passed the stream comparison with their shift"
 
-# In CI the comparison runs once rtl/ differs from release 1.3's RTL
+# In CI the comparison runs once rtl/ differs from the reference RTL
 lockstep-ci: $(LOCKSTEP_REFERENCE)/.tree
 	@if diff -rq rtl $(LOCKSTEP_REFERENCE)/rtl > /dev/null; then \
-	  echo "lockstep: rtl/ equals release 1.3's RTL file for file, so there is nothing to compare"; \
+	  echo "lockstep: rtl/ equals the reference RTL file for file, so there is nothing to compare"; \
 	else \
 	  $(MAKE) lockstep; \
 	fi
 
 # Two of sign-off's control mutants, each planted in the color slice where it
 # was drawn. The bench must fail on each in the run named with it, and pass
-# on the copy without a plant. The stream comparison with release 1.3's RTL
+# on the copy without a plant. The stream comparison with the reference RTL
 # shows what else each plant changes, with any shift stated.
 PLANT_BENCH_DIR := build/plant_bench
 PLANT_RUNS := cluster-claim:banks lens-grant:banks

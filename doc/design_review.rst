@@ -12,7 +12,9 @@ and DR-32. The plan of release 1.3, a change in metal alone on release 1.2's
 layout, added DR-33 to DR-38, and the plan of the 1.25 GHz grade, which folds
 both changes into the RTL and lays the block out anew at 800 ps, added DR-39 to
 DR-43. The plan of release 2.0.1, which completes release 2.0's hand-off with
-the same layout, added DR-44 to DR-48. The last column names the testbench
+the same layout, added DR-44 to DR-48, and the plan of release 2.1, which mends
+two faults at the start of a core reset and lays the block out anew, added
+DR-49 to DR-54. The last column names the testbench
 run, the flow step or the run that covers the row; the testbench's own guide
 lists what each run checks.
 
@@ -265,3 +267,33 @@ lists what each run checks.
      - medium
      - The draws run first, at a fixed ``-j``, on release 2.0's GDS, and ``make drc-windows`` stays outside ``make signoff``.
      - record "DRC draws of release 2.0", the release 2.0.1 run
+   * - DR-49
+     - Between two ``clk`` edges ``rst_n`` falls while red is idle, and the drive block raises ``line_r_valid`` for line 5 in the same cycle. ``line_r_ready`` comes from a register that the synchronous reset clears only through the top or slice reset register, so it is still high at the first two edges of the reset: line 5 is taken and never answered. ``lum_ready`` and ``phase_*_valid`` behave the same, so a ``lum_sof`` pixel is taken and dropped (and with it the frame) and phase words are taken during the reset.
+     - high
+     - The three port registers also take the synchronized core reset as an asynchronous clear, so they fall with ``rst_n``. Their synchronous reset stays, so they leave the reset with the logic behind them, and each output still comes from a flip-flop.
+     - ``reset_sweep`` (requests and a ``lum_sof`` held across the fall), the check before every ``clk`` edge of a core reset in every run
+   * - DR-50
+     - A write to red's ``BASE`` is performed about 24 ns after ``reg_req`` rises, and ``rst_n`` falls at 34 ns while its acknowledge crosses to ``reg_clk``. The reset clears ``BASE``, and ``reg_ack`` still rises at about 59 ns, so the write is lost (33 of 50 reset times one ``clk`` cycle apart). A read in that window returns values from before the reset.
+     - high
+     - A third reset synchronizer brings ``rst_n`` onto ``reg_clk`` with an asynchronous assert. The port answers only while it is released, so the request stays up through the reset and the core, whose request synchronizer the reset cleared, serves it again after it. The first acknowledge taken after the reset was sampled after ``rst_n`` rose, so it belongs to the new access.
+     - ``reset_sweep`` (the core reset swept over 110 offsets of a write and 96 of a read, each judged by whether ``reg_ack`` rose before the fall)
+   * - DR-51
+     - A core reset that asserts within the setup window of the ``reg_clk`` edge at which the port would answer can resolve ``xreq`` and ``reg_ack`` differently. With both high, the core serves the request again after the reset and the port answers a request that has gone.
+     - medium
+     - ``reg_ack`` also clears ``xreq``, so the pair cannot stay high together. Either outcome at that edge is then one access: acknowledged before the reset, or served after it. No simulation reaches the case.
+     - review of the RTL only
+   * - DR-52
+     - ASAP7 has no scan flop with an asynchronous clear, so the seven new port flops would stay off the chains and their cones untested.
+     - medium
+     - The floorplan stage puts an AO22 and an inverter in front of each such flop, and the stitcher joins the chain at the multiplexer. ``scan_mode`` holds the clear inactive. The floorplan and scan check follows a chain through the multiplexer and fails on a flop cut from it.
+     - ``make check-floorplan``, ``make check-floorplan-bad``, ``make scan-sim``
+   * - DR-53
+     - The reset mend changes the block's function, so the lockstep comparison with release 1.3's RTL, which CI runs once ``rtl/`` differs from it, differs in every run that resets the core during traffic.
+     - medium
+     - The reference RTL is release 1.3's with the mend, as it stands at the mend's commit. The comparison of the mend with release 1.3 itself was run once and recorded.
+     - ``make lockstep-ci``, record "Release 2.1 run"
+   * - DR-54
+     - The new layout's clock tree put 20 free registers of one tap, spread over 68 x 97 um, on one leaf, and sign-off's clock-pin slew at TT read 73.5 ps against 60 ps.
+     - medium
+     - The local trees halve any leaf whose registers spread more than 100 um in half perimeter.
+     - sign-off's clock check, record "Release 2.1 run"

@@ -56,8 +56,8 @@ PLANTS = {
                    'phase_data[1][9:0]};')],
     'line-ready-late': [(FRONT, '  logic [1:0]  lines_next;\n',
                          '  logic [1:0]  lines_next;\n  logic        room_before;\n'),
-                        (FRONT, "      line_ready <= 1'b0;\n",
-                         "      line_ready <= 1'b0;\n      room_before <= 1'b0;\n"),
+                        (FRONT, "    end else if (!rst_n) begin\n      line_ready <= 1'b0;\n",
+                         "    end else if (!rst_n) begin\n      line_ready <= 1'b0;\n      room_before <= 1'b0;\n"),
                         (FRONT, "      line_ready <= (lines_next + 2'(line_ready)) <= 2'd1;\n",
                          "      room_before <= (lines_next + 2'(line_ready)) <= 2'd1;\n"
                          "      line_ready <= ((lines_next + 2'(line_ready)) <= 2'd1) & room_before;\n")],
@@ -694,7 +694,7 @@ def main():
     parser.add_argument('--old', help='text to replace, found exactly once')
     parser.add_argument('--new', help='replacement text')
     parser.add_argument('--reference', metavar='DIR',
-                        help='compare with the release in DIR (design.json, rtl/, tb/models/), release 1.3')
+                        help='compare with the reference RTL in DIR (design.json, rtl/, tb/models/)')
     parser.add_argument('--plant', choices=sorted(PLANTS), help='with --reference, put this difference into it')
     parser.add_argument('--compare', choices=('cycle', 'stream'), default='cycle',
                         help='every output in every cycle (default), or the streams in order')
