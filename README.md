@@ -160,24 +160,25 @@ changes from release 1.3 for the chip.
 
 ## Earlier releases
 
-Main builds only the 1.25 GHz grade, whose layout release 2.0 and release
-2.0.1 share. Each release of the 1.0625 GHz grade is built from its
-own tree, which `make` takes out of the repository's history into
+Main builds release 2.1 of the 1.25 GHz grade. Each earlier release is built
+from its own tree, which `make` takes out of the repository's history into
 `build/releases/N` and builds there with a clean environment. A checkout
 without that history stops with a message. The trees carry their own limits
-and configurations, and no file of the 1.25 GHz grade is read.
+and configurations, and no file of main is read.
 
 | Release | Grade | Commit of its tree | Final DEF sha256 | Rebuild | Record |
 |---|---|---|---|---|---|
-| 2.0 | 1.25 GHz | a72a6ea | b00c8c1e | the same layout as release 2.0.1, `make gds` on main | "Release 2.0 run" |
+| 2.0.1 | 1.25 GHz, release 2.0's hand-off completed | 13b2399 | b00c8c1e | `make release-2.0.1` | "Release 2.0.1 run" |
+| 2.0 | 1.25 GHz | a72a6ea | b00c8c1e | the same layout as release 2.0.1 | "Release 2.0 run" |
 | 1.3 | 1.0625 GHz, `CONTROL.LOST_MASK` in metal on 1.2 | 114b3fc (release commit 33073f8) | f0995ec2 | `make release-1.3`; `make signoff-1.3` signs it off | "Release 1.3 run", "Release 1.3 rebuild run" |
 | 1.2 | 1.0625 GHz, `STATUS.CLUSTERS_LOST` and spares by ECO on 1.1 | 8d8614e | 71ecfb68 | `make release-1.2` | "Release 1.2 run" |
 | 1.1 | 1.0625 GHz, SRAM clock gates | 60afe34 | 93b2388b | `make release-1.1` | "Release 1.1 run" |
 | 1.0 | 1.0625 GHz | 35b8f8d | 95c52018 | `make release-1.0` | "Release 1.0 run" |
 
 Each `release-N` target builds that release's GDS and stops unless the final
-DEF has its recorded checksum. All four rebuilt to their checksums at
-release 2.0, and `make signoff-1.3` rebuilt releases 1.1, 1.2 and 1.3 in release 1.3's
+DEF has its recorded checksum. The four of the 1.0625 GHz grade rebuilt to
+their checksums at release 2.0, release 2.0.1's tree rebuilt release 2.0's
+final DEF byte for byte at release 2.1, and `make signoff-1.3` rebuilt releases 1.1, 1.2 and 1.3 in release 1.3's
 tree and signed release 1.3 off with its own checks, views and release bars
 (record "Release 1.3 rebuild run"). To see a release with its own documents,
 read its tree in `build/releases/N`.
