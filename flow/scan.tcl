@@ -51,6 +51,12 @@ proc scan_mux {inst scan_enable index} {
   [$mux findITerm A1] connect $scan_enable
   [$inverter findITerm A] connect $scan_enable
   [$inverter findITerm Y] connect $enable_n
+
+  # Keep the multiplexer as built. Timing repair would otherwise swap its
+  # pins and fold its inverter into an inverter tree of its own on scan_en.
+  foreach object [list $mux $inverter $enable_n $output] {
+    $object setDoNotTouch 1
+  }
 }
 
 # Find the scan multiplexer in front of a flop, or nothing
@@ -80,6 +86,16 @@ proc scan_input {inst} {
     return [$inst findITerm SI]
   }
   return [[scan_mux_of $inst] findITerm A2]
+}
+
+# Join a flop's scan input to a net, opening a kept scan multiplexer for it
+proc connect_scan_input {inst net} {
+  set iterm [scan_input $inst]
+  set cell [$iterm getInst]
+  set kept [$cell isDoNotTouch]
+  $cell setDoNotTouch 0
+  $iterm connect $net
+  $cell setDoNotTouch $kept
 }
 
 # Replace every flop but the excluded ones by its scan twin
@@ -308,7 +324,7 @@ proc scan_stitch {} {
       set net [odb::dbNet_create $block "scan_in\[$k\]"]
       $scan_in connect $net
     }
-    [scan_input [lindex $flops 0]] connect $net
+    connect_scan_input [lindex $flops 0] $net
 
     # Join each flop to the next, through the lockup latch at the tail. The
     # scan flops have only QN, so the data inverts at every hop.
@@ -316,9 +332,9 @@ proc scan_stitch {} {
       set previous [lindex $flops [expr {$i - 1}]]
       set flop [lindex $flops $i]
       if {$k == $last && $previous eq $launch} {
-        [scan_input $flop] connect $lockup_net
+        connect_scan_input $flop $lockup_net
       } else {
-        [scan_input $flop] connect [output_net $previous]
+        connect_scan_input $flop [output_net $previous]
       }
     }
 
