@@ -235,6 +235,13 @@ port-hold-bad:
 	@[ "$$(cat $(BAD_DIR)/port_hold_gated.rpt.status)" != 0 ] || { echo "port-hold-bad: a shift read with stopped clock gates passed"; exit 1; }
 	@grep -E "^clk +[0-9.]+ +[0-9]+ +[1-9][0-9]* " $(BAD_DIR)/port_hold_gated.rpt
 	@grep "FAIL, [1-9][0-9]* of [0-9]* registers of clk have no rising clock edge in shift mode" $(BAD_DIR)/port_hold_gated.rpt
+	@echo "== input hold in the shift mode with the SE pin of u_regport.xreq on a scan multiplexer's inverted enable"
+	@sed -e 's/( u_regport\.xreq[^ ]* SE ) //' -e 's/^\( *- scan_mux_0_enable_n \)/\1( u_regport.xreq$$_DFFE_PP_ SE ) /' \
+	  $(FINAL_DEF) > $(BAD_DIR)/inverted_enable.def
+	@grep -q '^ *- scan_mux_0_enable_n ( u_regport.xreq' $(BAD_DIR)/inverted_enable.def || { echo "port-hold-bad: the SE pin was not moved"; exit 1; }
+	@{ $(call port_hold,shift,$(BAD_DIR)/port_hold_inverted.rpt,DEF=$(BAD_DIR)/inverted_enable.def); } > /dev/null
+	@[ "$$(cat $(BAD_DIR)/port_hold_inverted.rpt.status)" != 0 ] || { echo "port-hold-bad: an inverted scan enable passed"; exit 1; }
+	@grep "FAIL, scan_en does not reach 1 SE pins, such as u_regport.xreq.*/SE" $(BAD_DIR)/port_hold_inverted.rpt
 	@echo "port-hold-bad: every broken input failed, as it must"
 
 # Workload power by unit from a sign-off run's per-instance table and the

@@ -94,23 +94,49 @@ if {$mode eq "shift" && $scan_enable_case eq "flops"} {
   set scan_enable_pins [concat $scan_enable_pins $mux_pins]
   set mux_names [lmap pin $mux_pins {get_full_name $pin}]
 
-  # Stop if scan_en reaches anything but SE pins, which would lose its constant here
-  set nets [list [get_nets scan_en]]
+  # Stop if scan_en reaches anything but SE pins, which would lose its constant
+  # here. Timing repair may buffer it through pairs of inverters, so each net
+  # carries its count of inversions, and every pin must see scan_en itself.
+  set nets [list [list [get_nets scan_en] 0]]
   set reached 0
+  set reached_names {}
   while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       set instance [$pin instance]
-      if {[regexp {^(BUF|HB)} [get_property $instance ref_name]]} {
-        lappend nets [get_nets -of_objects [get_pins -of_objects $instance -filter "direction == output"]]
-      } elseif {[get_property $pin lib_pin_name] eq "SE" || [get_full_name $pin] in $mux_names} {
+      set cell [get_property $instance ref_name]
+      if {[get_property $pin lib_pin_name] eq "SE" || [get_full_name $pin] in $mux_names} {
+        if {$inverted} {
+          fail "scan_en reaches [get_full_name $pin] inverted"
+        }
         incr reached
+        lappend reached_names [get_full_name $pin]
+      } elseif {[regexp {^(BUF|HB|INV)} $cell]} {
+        set flip [string match INV* $cell]
+        lappend nets [list [get_nets -of_objects [get_pins -of_objects $instance -filter "direction == output"]] \
+          [expr {$inverted ^ $flip}]]
       } else {
         fail "scan_en reaches [get_full_name $pin], which is no SE pin"
       }
     }
   }
   puts "port hold: scan_en reaches $reached pins, the SE pins of scan flops and clock gates and [llength $mux_pins] of scan multiplexers"
+
+  # Every SE pin that no tie cell holds must see scan_en
+  set missed {}
+  foreach pin [concat [get_pins */SE] $mux_pins] {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] > 0 && [string match TIE* [get_property [[lindex $drivers 0] instance] ref_name]]} {
+      continue
+    }
+    if {[get_full_name $pin] ni $reached_names} {
+      lappend missed [get_full_name $pin]
+    }
+  }
+  if {[llength $missed] > 0} {
+    fail "scan_en does not reach [llength $missed] SE pins, such as [lindex $missed 0]"
+  }
   trace add execution set_case_analysis leave move_scan_enable_case
 }
 
