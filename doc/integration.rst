@@ -284,11 +284,16 @@ the flops around them) the arrivals spread by 29.2 ps at most.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous. Each is asserted without a clock
 and released through its own two-stage synchronizer, so they need no timing
-from the top beyond the minimum lengths under `Reset and test`_. The register
-port crosses into the core as a four-phase handshake. ``reg_req`` enters a
-two-stage synchronizer in the ``clk`` domain, the acknowledge returns through
-another into ``reg_clk``, and the address and data are held by the handshake
-while they cross. No other signal crosses between the clocks.
+from the top beyond the minimum lengths under `Reset and test`_. ``rst_n``
+also has a synchronizer on ``reg_clk``, through which the register port
+learns of a core reset at once, and the synchronized core reset clears the
+port registers behind ``lum_ready``, ``line_*_ready`` and ``phase_*_valid``
+asynchronously, so these are low at every ``clk`` edge at which ``rst_n`` is
+low. The register port crosses into the core as a four-phase handshake.
+``reg_req`` enters a two-stage synchronizer in the ``clk`` domain, the
+acknowledge returns through another into ``reg_clk``, and the address and data
+are held by the handshake while they cross. No other signal crosses between
+the clocks.
 
 Power
 -----
@@ -394,20 +399,21 @@ start in the first cycle after either reset ends.
 ================ ===== ====================================================
 Test pin         Dir   Use
 ================ ===== ====================================================
-``scan_mode``    in    test mode: holds both synchronized resets inactive
+``scan_mode``    in    test mode: holds the synchronized resets inactive
 ``scan_en``      in    shift enable, and the clock gates' test enable
 ``scan_in[i]``   in    input of chain ``i``
 ``scan_out[i]``  out   output of chain ``i``
 ================ ===== ====================================================
 
-In functional use tie ``scan_en`` and ``scan_mode`` low. Every flop but the two
-reset synchronizers and the unused spare flops is scanned, 8,717 in eight
-chains: chain 4 holds 1,093 flops, with the three mask flops of release 1.3,
-chain 0 1,090 and the others 1,089 each. The chains are stitched by location
-along the strip, and chain 7 ends with the ``reg_clk`` flops of the register
-port behind one lockup latch. The layout's scan report lists every chain's
-order from ``scan_in`` to ``scan_out``. The ASAP7 scan flip-flop has only an
-inverted output, so each chain inverts at every stage.
+In functional use tie ``scan_en`` and ``scan_mode`` low. Every flop but the
+three reset synchronizers and the unused spare flops is scanned, 8,717 in
+eight chains of 1,089 to 1,090 flops in release 2.1. The chains are stitched
+by location along the strip, and chain 7 ends with the ``reg_clk`` flops of
+the register port behind one lockup latch. The seven port flops with an
+asynchronous clear take their scan input through a multiplexer (an AO22 and
+an inverter) in front of their data pin. The layout's scan report lists every
+chain's order from ``scan_in`` to ``scan_out``. The ASAP7 scan flip-flop has
+only an inverted output, so each chain inverts at every stage.
 
 To shift, set ``scan_mode`` high, drive ``clk`` and ``reg_clk`` from one 10 ns
 source in phase, and hold ``scan_en`` high for the shift cycles and low for
