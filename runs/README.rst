@@ -27,6 +27,8 @@ release 1.3 rebuild 114b3fc   release      +31.2      0        +11.9 FF 0       
 release 2.0         a72a6ea   release      +21.5      0        +11.1 FF 0          0      7,266 um2    ``release20.rst``
 DRC draws of 2.0    3abe6e1   DRC          --         --       --       --         0 (21) --           ``drc_draws.rst``
 release 2.0.1       13b2399   release      +21.5      0        +11.1 FF 0          0      7,266 um2    ``release201.rst``
+2.1, first layout   1847081   slack        +15.7      0        +10.2 FF --         --     --           ``release21.rst``
+release 2.1         087c473   release      +23.8      0        +11.1 FF 0          0      7,199 um2    ``release21.rst``
 =================== ========= ============ ========== ======== ======== ========== ====== ============ =================================
 
 Cell area counts standard cells alone, without the 17,697 um2 of macros. The
