@@ -24,10 +24,10 @@ outline are those of release 1.0, and the behavior at the ports is release
 The 1.25 GHz grade
 ------------------
 
-Every figure in this section comes from the release run of release 2.0 (the
-run record "Release 2.0 run"), but the routed timing by path class, which comes
-from the release 2.0.1 run. Release 2.0.1 has release 2.0's layout, byte for
-byte, and completes its hand-off. The grade runs ``clk`` at 1.25 GHz (800 ps) and
+Every figure in this section comes from the release run of release 2.1 (the
+run record "Release 2.1 run"), but the list of changes from release 1.3, which
+comes from release 2.0's views. Release 2.1 mends two faults at the start of a
+core reset and is laid out anew. The grade runs ``clk`` at 1.25 GHz (800 ps) and
 ``reg_clk`` at 100 MHz. Its port budgets keep their shares of the period, on
 the assumption that the image pipeline and the drive block are closed at the
 same clock:
@@ -48,16 +48,15 @@ registers, as for release 1.3:
 ======================= ============ ============ ============
 Mean clock arrival      SS           TT           FF
 ======================= ============ ============ ============
-``clk`` registers       294.1 ps     224.6 ps     186.1 ps
-``reg_clk`` registers   79.1 ps      57.2 ps      45.4 ps
+``clk`` registers       281.0 ps     214.3 ps     177.3 ps
+``reg_clk`` registers   79.1 ps      56.9 ps      45.4 ps
 ======================= ============ ============ ============
 
-The block keeps 11.9 ps of hold at FF at its inputs (``lum_data[1]``) in both
+The block keeps 11.3 ps of hold at FF at its inputs (``lum_data[24]``) in both
 modes, and 11.1 ps inside (a scan path into
-``g_color[1].u_slice.u_render.g_gen[1].u_pixel.curve[7]``), on sign-off's
-parasitics. Setup keeps 21.5 ps at SS (``phase_r_ready`` into the red output
-FIFO's count). The ECO stage gave every endpoint at least 12 ps of hold at FF
-on the flow's own extraction.
+``g_color[2].u_slice.u_alloc.cluster_count[5]``), on sign-off's parasitics.
+Setup keeps 23.8 ps at SS (green's tile setup). The ECO stage gave every path
+from a register at least 12 ps of hold at FF on the flow's own extraction.
 
 Routed timing by path class
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -65,37 +64,41 @@ Routed timing by path class
 The same classes as the placed-timing table, timed on the routed design with
 propagated clocks and the flow's own extraction of the final layout
 (``final.spef``), one corner to a session (``make path-classes-routed`` in the
-release 2.0.1 run). Each endpoint counts once, in the class of its worst path:
+release 2.1 run). Each endpoint counts once, in the class of its worst path:
 
 ==================== ========= ========== ========= ==========================================================
 Class                Endpoints Setup, SS  Hold, FF  Worst setup path at SS
 ==================== ========= ========== ========= ==========================================================
-Tile setup           3,299     +14.6 ps   +12.0 ps  ``u_setup.distance[9]`` to ``phase_middle[15]``, blue
-South ports          660       +18.0 ps   +21.1 ps  ``phase_r_ready`` to the red output FIFO's ``count[0]``
-Forward difference   312       +24.2 ps   +18.4 ps  ``u_pixel.step[7]`` to ``phase[24]``, red generator 1
-Other                14,535    +30.2 ps   +12.1 ps  ``u_solve.budget[0]`` to ``fits``, red
-Running sum          84        +40.0 ps   +37.3 ps  ``u_solve.less`` to ``sum[26]``, green
-Lens and tile reads  84        +49.8 ps   no paths  blue ``u_lens_b`` to ``u_setup.offset_y[10]``
-SRAM reads           250       +68.5 ps   no paths  green drive table of generator 1 to ``u_regbank.mem_data[54]``
-SRAM gate enables    24        +78.4 ps   +111.9 ps ``u_regbank.mem_sel[0]`` to a green drive table's gate
-Register-bank reads  139       +79.9 ps   +39.6 ps  ``u_regbank.command_addr[1]`` to ``x_rdata[1]``
-North ports          39        +179.8 ps  +16.0 ps  ``u_lum.ready`` to ``lum_ready``
+Tile setup           3,264     +17.3 ps   +12.1 ps  ``u_setup.offset_x_late[2]`` to ``slope_low[24]``, green
+South ports          660       +20.1 ps   +20.7 ps  ``phase_r_ready`` to the red output FIFO's ``count[2]``
+Forward difference   312       +26.0 ps   +18.8 ps  ``u_pixel.phase[0]`` to ``phase[24]``, blue generator 1
+Other                14,567    +30.3 ps   +12.4 ps  ``u_solve.sum[0]`` to ``fits``, green
+Lens and tile reads  94        +32.4 ps   no paths  green ``u_lens_b`` to ``u_setup.offset_x[11]``
+Running sum          84        +37.1 ps   +42.9 ps  ``u_solve.less`` to ``sum[26]``, green
+SRAM gate enables    24        +66.4 ps   +86.4 ps  ``u_front.held_valid`` to green's tile-map gate
+SRAM reads           252       +66.9 ps   no paths  blue drive table of generator 0 to ``u_regbank.mem_data[22]``
+Register-bank reads  133       +80.0 ps   +37.0 ps  ``u_regbank.state[2]`` to ``mem_data[89]``
+North ports          39        +164.7 ps  +11.1 ps  ``u_lum.ready`` to ``lum_ready``
 ==================== ========= ========== ========= ==========================================================
 
-The tile setup's carry chain limits the grade: 800 ps less its 14.6 ps is the
-minimum period of 785.42 ps at SS in the Liberty views, which are timed on the
-same extraction. Sign-off times the same layout on its own extraction, which
-gave 93.8 pF of net capacitance in the release 2.0 run against 101.7 pF in
-``final.spef``, and finds 21.5 ps of setup on the south port path above and 11.1 ps of hold (the scan path into
-``g_color[1].u_slice.u_render.g_gen[1].u_pixel.curve[7]``, which this table
-puts in the class "other" at +12.6 ps). The hold of the shift mode at FF is
-the same by class. No endpoint's worst hold path starts at an SRAM output.
+The tile setup's carry chain limits the grade with 17.3 ps, and the Liberty
+views give a minimum period of 782.66 ps at SS. Sign-off times the same layout
+on its own extraction, which gave 92.7 pF of net capacitance in the release
+2.1 run against 100.5 pF in ``final.spef``, and finds 23.8 ps of setup on the
+tile-setup path above and 11.1 ps of hold (the scan path into
+``g_color[2].u_slice.u_alloc.cluster_count[5]``, which this table puts in the
+class "other" at +12.4 ps). The hold of the shift mode at FF is the same by
+class. No endpoint's worst hold path starts at an SRAM output.
 
 The ECO stage's 12 ps hold margin at FF is held on the flow's own extraction
 (the OpenRCX rules of the platform, its one model), in a session with the SS
 and FF corners of both modes loaded, and the finish stage's extraction of the
-final layout confirms it (12.0 ps at FF). On sign-off's extraction the margin
-keeps 11.1 ps.
+final layout confirms it for every path from a register (12.1 ps at FF). The
+input path from ``lum_data[24]`` to ``u_lum.in_data[24]`` keeps 11.1 ps there:
+with both corners loaded the timer takes the input's reference clock arrival
+from the slow corner, which hid it from the ECO stage, and the stage leaves
+ports to the chip. Budget the north inputs' hold with this figure. On
+sign-off's extraction the margin keeps 11.1 ps.
 
 The timing models give the clock tree path from the clock pin to the
 registers at the smallest input slew:
@@ -103,48 +106,75 @@ registers at the smallest input slew:
 =================== ===================== ===================== =====================
 Clock pin           SS                    TT                    FF
 =================== ===================== ===================== =====================
-``clk``             235.4 to 294.2 ps     181.2 to 225.7 ps     149.0 to 188.6 ps
-``reg_clk``         54.8 to 62.1 ps       41.8 to 48.0 ps       34.3 to 39.8 ps
+``clk``             240.8 to 283.5 ps     179.1 to 216.1 ps     142.9 to 179.8 ps
+``reg_clk``         53.6 to 61.9 ps       42.0 to 47.1 ps       35.2 to 38.9 ps
 =================== ===================== ===================== =====================
 
 The clock report gives, on sign-off's parasitics with the derate, late
-arrivals of 277.8 to 327.4 ps at SS, 212.5 to 250.2 ps at TT and 173.0 to
-209.5 ps at FF for the flops and SRAM clock pins of ``clk``, with 48.0 ps at
+arrivals of 283.6 to 316.2 ps at SS, 209.3 to 241.2 ps at TT and 167.0 to
+199.5 ps at FF for the flops and SRAM clock pins of ``clk``, with 32.1 ps at
 most within an SRAM group. Balance your tree to the models' figures as for
-release 1.3; the insertion is 6 to 9 ps later than release 1.3's at every
+release 1.3; the insertion is 9 to 11 ps earlier than release 2.0.1's at every
 corner.
 
-The workload power at TT is 50.97 mW at 800 ps. Sign-off adds 1.765 mW to
+The workload power at TT is 51.00 mW at 800 ps. Sign-off adds 1.765 mW to
 each SRAM for IR and power, 1.5 mW at one access per cycle of 1.0625 GHz
 scaled to 1.25 GHz, so 37.06 mW of it is that fixed share:
 
-========================== ============ ============
-Unit, mW at TT             Release 1.3  Release 2.0
-========================== ============ ============
-Row stores (3)             0.80         0.84
-Cluster lists (3)          0.42         0.42
-Tile maps (3)              0.44         0.44
-Lens tables (6)            0.82         0.83
-Drive tables (6)           3.64         3.91
-Logic                      3.74         4.31
-Clock tree                 2.72         3.17
-Block's own                12.57        13.91
-Fixed SRAM power           31.50        37.06
-Total                      44.07        50.97
-========================== ============ ============
+========================== ============ ============ ============
+Unit, mW at TT             Release 1.3  Release 2.0  Release 2.1
+========================== ============ ============ ============
+Row stores (3)             0.80         0.84         0.84
+Cluster lists (3)          0.42         0.42         0.42
+Tile maps (3)              0.44         0.44         0.44
+Lens tables (6)            0.82         0.83         0.83
+Drive tables (6)           3.64         3.91         3.91
+Logic                      3.74         4.31         4.30
+Clock tree                 2.72         3.17         3.21
+Block's own                12.57        13.91        13.94
+Fixed SRAM power           31.50        37.06        37.06
+Total                      44.07        50.97        51.00
+========================== ============ ============ ============
 
 The release 1.3 column is its own split (1.5 mW a SRAM), from the release 1.3
 rebuild run, which gave the same figures as its release run. The workload runs
 the same frames in 298 us at 800 ps, against 326 us at 941 ps, so the power
-rises with the clock while the run's energy rises only from 14.4 to 15.2 uJ. The static IR drop with 1.765 mW a
-SRAM is 1.26% on VDD and 1.25% on VSS, against 3% per rail. Feed the block as
+rises with the clock while the run's energy rises only from 14.4 to 15.2 uJ.
+The static IR drop with 1.765 mW a SRAM is 1.18% on VDD and 1.25% on VSS,
+against 3% per rail. Feed the block as
 for release 1.3, from bumps on its M9 straps.
 
-SLVT cells are 0.69% of the block's cells, 1.64% at most in one unit (the red
+SLVT cells are 0.66% of the block's cells, 1.49% at most in one unit (the blue
 renderer), all from synthesis; timing repair uses RVT and LVT only. Hold
-buffers take 3.26% of the standard-cell area.
+buffers take 2.82% of the standard-cell area.
 
-For you, the grade differs from release 1.3 in these points:
+For you, release 2.1 differs from release 2.0.1 in these points
+(``make views-compare`` with release 2.0.1's views, built by
+``make release-2.0.1``):
+
+* The netlist, the layout and the SPEF are new. The ports, the LEF abstract
+  (245 pins, 15 obstruction shapes) and the pin order are equal.
+* The Liberty views have one arc more, the setup of ``rst_n`` to ``reg_clk``,
+  because the register port now takes the core reset through a synchronizer
+  of its own. ``rst_n`` stays asynchronous to both clocks. Its setup to ``clk``
+  at SS moved from -211.02 to -102.64 ps.
+* Almost every other arc moved, by up to about 50 ps on the south inputs'
+  setup and hold, because the layout is new. The minimum period at SS went
+  from 785.42 to 782.66 ps, and the clock tree path at SS from 235.4 to 294.2
+  ps to 240.8 to 283.5 ps.
+* Eight of red's phase data outputs (``phase_r_data`` bits 4, 6, 7, 8, 10,
+  11, 14 and 17) leave through a hold delay cell after the port buffer, which
+  hold repair put in for the outputs' zero minimum delay. Their Liberty
+  ``max_capacitance`` is 23.04 fF, where release 2.0.1's was 92.16 fF, and
+  their output slew at that load is about 520 ps at SS. The specification's
+  load of 10 fF is met; keep these pins' wires short.
+* From the moment ``rst_n`` falls, ``lum_ready``, ``line_*_ready`` and
+  ``phase_*_valid`` are low, and a register access that was not acknowledged
+  when it fell is served after the reset (interface document, section
+  Resets).
+
+Release 2.0, the grade's first release, differed from release 1.3 in these
+points:
 
 * The netlist, the layout and the SPEF are new. The block holds a new field of
   512 spare cells in 32 clusters, sown at placement, with every register

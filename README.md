@@ -8,122 +8,124 @@ the phase pattern of a 4096 x 2048 phase modulator, two pixels per cycle per
 color. It is a flat ASAP7 block with a 1.25 GHz core clock, a 100 MHz register
 port and 21 SRAMs. Release 1.3 is the same block's 1.0625 GHz grade.
 
-![Layout of release 2.0.1](doc/layout_routed.png)
+![Layout of release 2.1](doc/layout_routed.png)
 
-The picture shows the layout of release 2.0.1, which is release 2.0's: red at
-the west, green in the middle under the clock pin, blue at the east, with the SRAM columns in light
+The picture shows the layout of release 2.1: red at the west, green in the
+middle under the clock pin, blue at the east, with the SRAM columns in light
 green and the logic colored by unit. In each slice the columns are, from west
 to east, the row store, the cluster list and tile map back to back, and the
 lens banks and drive tables back to back, with the logic in the channels
 between.
 
-## Release 2.0.1
+## Release 2.1
 
-Release 2.0.1 is commit 13b2399. It completes release 2.0's hand-off and
-builds the same final DEF and GDS byte for byte (sha256 b00c8c1e and
-8f55831f), so only the testbench, its runs, the checks and the documents
-changed:
+Release 2.1 is commit 087c473. It mends two faults at the start of a core
+reset, which changes the RTL, and lays the block out anew from it with
+release 2.0's floorplan, clock structure, power grid and flow. The ports,
+pins and pin order are release 2.0's, and no other behavior changed.
 
-- The `banks` run now leaves the register port idle for 0 to 7 random cycles
-  before each read beside the renderer and through the allocation. It catches
-  the two control mutants that release 2.0 left, a register read that claims
-  red's cluster list and green's lens write without its grant, and sign-off's
-  mutant check catches 20 of 20 in control logic (`make plant-bench`,
-  testbench guide, section Two control mutants).
-- Twenty-one DRC draws beyond the default one judged 377 of the die's 528
-  windows, with 91.7% of the signal wire, and found no marker beyond stock
-  blocks (record "DRC draws of release 2.0", `make drc-windows`).
-- The routed design is timed by path class with propagated clocks on the
-  flow's extraction (`make path-classes-routed`). The tile setup's carry chain
-  limits the grade with 14.6 ps at SS, which gives the Liberty's minimum period
-  of 785.42 ps, and the ECO stage's 12 ps hold margin holds on the same
-  extraction (integration notes, "Routed timing by path class").
+- Ports. `lum_ready`, `line_*_ready` and `phase_*_valid` stayed high for the
+  first two `clk` edges at which `rst_n` was low, so a line request or a
+  `lum_sof` pixel offered then was taken and lost. The three port registers
+  now also take the synchronized core reset as an asynchronous clear and are
+  low at every edge of the reset (interface document, section Resets). The
+  layout gives each of these seven flops, which have no ASAP7 scan twin, a
+  scan multiplexer in front of its data pin, so every flop but the three reset
+  synchronizers stays on a chain.
+- Register port. A write performed just before `rst_n` fell was undone by the
+  reset and still acknowledged. A third synchronizer brings `rst_n` onto
+  `reg_clk`, and the port answers only while it is released, so an access
+  that was not acknowledged when `rst_n` fell is served after the reset.
+- Testbench. The bench checks the stream ports before every `clk` edge of a
+  core reset, holds a request on every color and a `lum_sof` across the fall
+  of `rst_n`, and sweeps the core reset over a write and a read, each judged
+  exactly by whether `reg_ack` rose before the fall (testbench guide, runs
+  `reset_sweep` and `reset_traffic`). These checks failed on release 2.0.1's
+  RTL.
+- Layout. A clock leaf whose registers spread more than 100 um is halved, and
+  each scan multiplexer is kept as built through timing repair. The port-hold
+  report follows `scan_en` through inverters and fails on an SE pin it does
+  not reach.
+- Lockstep. The lockstep reference is now the mended RTL. Against release
+  1.3's RTL the mend differs only in the two `reset_sweep` runs (record
+  "Release 2.1 run").
 
-Its release run (record "Release 2.0.1 run") started from a fresh clone of
-that commit beside the project's folder and ran `make signoff
-SIGNOFF_FLAGS=--record` on 6 jobs after the DRC draws. It gave **SIGNOFF
-PASS** in both modes at SS, TT and FF (28 checks passed), and the project's
-own checks, the planted-mutant runs, the hand-off views with their checks and
-the release bars passed (29 checks passed, the record within 2%), in 121
-minutes.
+The interface document also corrects two statements and fills nine gaps that
+change no behavior, among them when each configuration register is taken and
+the stream with three generators.
 
-### Release 2.0
+Its release run (record "Release 2.1 run") started from a fresh clone of that
+commit beside the project's folder and ran `make signoff
+SIGNOFF_FLAGS=--record` on 6 jobs. It gave **SIGNOFF PASS** in both modes at
+SS, TT and FF (28 checks passed), and the project's own checks, the
+planted-mutant runs, the hand-off views with their checks and the release bars
+passed (29 checks passed, the record within 2%), in 154 minutes. The final DEF has the
+sha256 244dfb53 and the GDS babe9b10.
 
-Release 2.0 is commit a72a6ea, the block's 1.25 GHz grade. It has release
-1.3's function, ports, outline, pin positions and pin order, and is a drop-in
-for the projector line's high-frame-rate model. Releases 1.2 and 1.3 made
-their changes as patches and ECOs on an earlier layout; both are now part of
-the RTL, the reference model and the testbench (record "Fold of releases 1.2
-and 1.3 into the sources"), and the layout is made anew from the RTL at a core
-period of 800 ps. The grade keeps release 1.1's floorplan, clock structure,
-power grid and flow. Its constraints take the period and the port budgets
-(north 320 ps, south 400 ps, 40% and 50% of the period, and 5 ns on the
-register port) from one variable each, and its sign-off configuration is
+### Release 2.0.1 and release 2.0
+
+Release 2.0 (commit a72a6ea) is the block's 1.25 GHz grade: release 1.3's
+function, ports, outline, pin positions and pin order, laid out anew from the
+RTL at a core period of 800 ps, with release 1.1's floorplan, clock structure,
+power grid and flow (record "Release 2.0 run"). Releases 1.2 and 1.3 made their
+changes as patches and ECOs on an earlier layout; both are part of the RTL, the
+reference model and the testbench since the fold (record "Fold of releases 1.2
+and 1.3 into the sources"). The grade's constraints take the period and the
+port budgets (north 320 ps, south 400 ps, 40% and 50% of the period, and 5 ns
+on the register port) from one variable each, and its sign-off configuration is
 `signoff/chiniot_lse_fast.toml` with the specification's limits of the grade.
+Timing repair closes every class by sizing and buffering in RVT and LVT, and an
+ECO stage stops on any endpoint left under its 12 ps hold margin at FF unless
+the run record lists it (`runs/hold_open.txt`, empty).
 
-Laid out unchanged at 800 ps, the placed design met setup at SS in every class
-of path with ideal clocks, the tile setup's carry chain by 19.8 ps and the
-register-bank read by 56.7 ps (record "The 1.25 GHz grade, first layout"). No
-class needed the line request's two spare cycles, so no path of the RTL
-changed for timing and the line latency stays 14 cycles. Timing repair closes
-every class by sizing and buffering in RVT and LVT. The grade adds to the flow
-the spare cells, sown in the placement stage as release 1.2 sowed them, and an
-ECO stage that stops on any endpoint left under its 12 ps hold margin at FF
-unless the run record lists it (`runs/hold_open.txt`, empty).
-
-Its release run (record "Release 2.0 run") started from a fresh clone of that
-commit beside the project's folder, so that the lock is compared, and ran
-`make signoff SIGNOFF_FLAGS=--record` on 6 jobs. It gave **SIGNOFF PASS** in
-both modes at SS, TT and FF (28 checks passed), and the project's own checks,
-the hand-off views with their checks and the release bars passed (29 checks
-passed, the record within 2%), in 122 minutes after a first step that built
-the layout (final DEF sha256 b00c8c1e). Release 2.0.1's run repeated every
-figure of it, but the control mutants (18 of 20 in release 2.0) and the time
-of the bench's runs.
+Release 2.0.1 (commit 13b2399) completed release 2.0's hand-off with the same
+layout: the `banks` run catches the two control mutants that release 2.0 left,
+21 DRC draws beyond the default one judged 377 of the die's 528 windows of
+release 2.0's GDS, and the routed design is timed by path class (record
+"Release 2.0.1 run"). `make release-2.0.1` rebuilds its layout.
 
 The release 1.3 column comes from the release 1.3 run, which the release 1.3
-rebuild run repeated to the same checksum, and the release 2.0.1 column from
-the release 2.0.1 run, but the 21 further DRC draws, which come from their
-record. Figures on SRAM paths and the power rest on the
-typical-only fakeram views and are estimates.
+rebuild run repeated to the same checksum, and the release 2.1 column from the
+release 2.1 run and the three DRC draws beside it. Figures on SRAM paths and the power rest
+on the typical-only fakeram views and are estimates.
 
-| Target | Required | Release 1.3, 1.0625 GHz | Release 2.0.1, 1.25 GHz |
+| Target | Required | Release 1.3, 1.0625 GHz | Release 2.1, 1.25 GHz |
 |---|---|---|---|
-| Core clock | 941 ps for 1.3, 800 ps for 2.0 and 2.0.1 | 941 ps | 800 ps |
-| Workload power at TT | 65 mW or less | 44.07 mW | 50.97 mW |
-| Design's own share of it (less the fixed SRAM power) | | 12.57 mW (less 1.5 mW a SRAM) | 13.91 mW (less 1.765 mW a SRAM) |
-| Setup at SS, both modes, extracted | slack 0 or more | +31.2 ps | +21.5 ps (`phase_r_ready`) |
-| Hold at FF, both modes, extracted | slack 0 or more | +11.9 ps (`reg_wdata[2]`) | +11.1 ps (scan input of `u_pixel.curve[7]`) |
-| Hold margin at FF by the ECO stage, on the flow's extraction | 12 ps at every endpoint | no delay cell needed | 36 delay cells, no endpoint left under 12 ps |
-| Routed setup at SS on the flow's extraction, limiting class | | | +14.6 ps, tile setup (Liberty minimum period 785.42 ps) |
-| Input hold at FF, own report | slack 0 or more | +11.9 ps, functional mode | +11.9 ps (`lum_data[1]`) in the functional and the shift mode |
-| Sustained phase pixels, three colors | 6.0 Gpix/s (1.3), 7.0 Gpix/s (2.0) or more | 6.376 Gpix/s | 7.500 Gpix/s |
+| Core clock | 941 ps for 1.3, 800 ps for 2.x | 941 ps | 800 ps |
+| Workload power at TT | 65 mW or less | 44.07 mW | 51.00 mW |
+| Design's own share of it (less the fixed SRAM power) | | 12.57 mW (less 1.5 mW a SRAM) | 13.94 mW (less 1.765 mW a SRAM) |
+| Setup at SS, both modes, extracted | slack 0 or more | +31.2 ps | +23.8 ps (tile setup, green) |
+| Hold at FF, both modes, extracted | slack 0 or more | +11.9 ps (`reg_wdata[2]`) | +11.1 ps (scan input of `u_alloc.cluster_count[5]`, blue) |
+| Recovery and removal of the port flops' clear | slack 0 or more | | +177.4 ps at SS, +94.1 ps at FF |
+| Hold margin at FF by the ECO stage, on the flow's extraction | 12 ps at every endpoint | no delay cell needed | 40 delay cells; 12.1 ps or more from every register, 11.1 ps on the input path from `lum_data[24]` (open) |
+| Routed setup at SS on the flow's extraction, limiting class | | | +17.3 ps, tile setup (Liberty minimum period 782.66 ps) |
+| Input hold at FF, own report | slack 0 or more | +11.9 ps, functional mode | +11.3 ps (`lum_data[24]`) in the functional and the shift mode |
+| Sustained phase pixels, three colors | 6.0 Gpix/s (1.3), 7.0 Gpix/s (2.x) or more | 6.376 Gpix/s | 7.500 Gpix/s |
 | Line-request latency | 16 cycles or less | 14 cycles at most | 14 cycles at most |
-| Clock skew, flops and SRAM clock pins | 80 ps or less | 31.8 ps SS, 27.1 TT, 29.0 FF | 49.6 ps SS, 37.7 TT, 36.5 FF |
-| Insertion delay | 350 ps or less | 318.6 ps SS, 241.6 TT, 199.9 FF | 327.4 ps SS, 250.2 TT, 209.5 FF |
-| Skew per macro group | 80 ps or less | 29.2 ps at most (SS) | 48.0 ps at most (SS) |
-| Clock-pin slew at TT | 60 ps or less | 52.0 ps | 54.9 ps |
+| Clock skew, flops and SRAM clock pins | 80 ps or less | 31.8 ps SS, 27.1 TT, 29.0 FF | 32.6 ps SS, 31.9 TT, 32.5 FF |
+| Insertion delay | 350 ps or less | 318.6 ps SS, 241.6 TT, 199.9 FF | 316.2 ps SS, 241.2 TT, 199.5 FF |
+| Skew per macro group | 80 ps or less | 29.2 ps at most (SS) | 32.1 ps at most (SS) |
+| Clock-pin slew at TT | 60 ps or less | 52.0 ps | 33.6 ps |
 | Clock depth | the rule of the specification | 7 to all 8,605 flops and latches, 6 to all 24 SRAM pins | 7 to all 8,605 flops and latches, 6 to all 24 SRAM pins |
-| Hold buffers | under 10% of cell area | 2.91% | 3.26% |
-| SLVT share | 25% of cells or less | 0.45% | 0.69%, 1.64% at most in a unit (red renderer) |
-| Static IR drop | 3% per rail | 0.94% VDD, 1.09% VSS (1.5 mW a SRAM) | 1.26% VDD, 1.25% VSS (1.765 mW a SRAM) |
-| DRC beyond stock blocks | none | 0 (59,308 stock markers) | 0 (59,572 stock markers); 0 in 21 more draws, 377 of 528 windows judged |
-| Cells | 50,000 planned, size check 75,000 | 37,342 after synthesis; 45,555 placed | 38,325 after synthesis; 47,855 placed |
+| Hold buffers | under 10% of cell area | 2.91% | 2.82% |
+| SLVT share | 25% of cells or less | 0.45% | 0.66%, 1.49% at most in a unit (blue renderer) |
+| Static IR drop | 3% per rail | 0.94% VDD, 1.09% VSS (1.5 mW a SRAM) | 1.18% VDD, 1.25% VSS (1.765 mW a SRAM) |
+| DRC beyond stock blocks | none | 0 (59,308 stock markers) | 0 (57,783 stock markers); 0 in 3 more draws, 244 of 528 windows judged |
+| Cells | 50,000 planned, size check 75,000 | 37,342 after synthesis; 45,555 placed | 38,231 after synthesis; 46,777 placed |
 | Outline | die fixed at 433.728 x 111.780 um | goal met | goal met, the same pins and pin order |
-| Starting utilization | 52% | 51.98% at the floorplan, 53.93% routed | 52.19% at the floorplan, 54.44% routed |
+| Starting utilization | 52% | 51.98% at the floorplan, 53.93% routed | 52.19% at the floorplan, 54.29% routed |
 | Scan | full scan, 8 chains | 8,717 flops, chains of 1,089 to 1,093 | 8,717 flops, chains of 1,089 to 1,090, shift simulation passes |
 | Line and branch coverage | 90% | 99.5%, 99.1% | 99.5%, 99.1% |
 | Mutants caught | 85% of all, 70% in control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
-| Spare cells | about 1%, every register within 30 um | 22 used, 490 left | 512 in 32 clusters, every register within 27.6 um |
+| Spare cells | about 1%, every register within 30 um | 22 used, 490 left | 512 in 32 clusters, every register within 27.9 um |
 
 SLVT comes from synthesis alone, and hold fixing from the route stage and the
-ECO stage. Of 17,536 register and output endpoints, 1,857 have hold cells on
-their worst hold path at FF and 2,005 have SLVT cells on their worst setup path
-at SS. The two meet at 89 endpoints, all but one in the renderers: the output
-FIFOs' words and valid flags behind `phase_*_ready`, and the generators'
-`step`, `phase` and `curve` registers. The closest of them keeps 29.6 ps of
-setup at SS and 34.1 ps of hold at FF (`make slvt-hold`, record "Release 2.0
-run", repeated by the release 2.0.1 run). At the SRAM inputs, 112 of 1,800 pins have both.
+ECO stage. Of 17,530 register and output endpoints, 1,499 have hold cells on
+their worst hold path at FF and 1,599 have SLVT cells on their worst setup
+path at SS. The two meet at 22 endpoints, all in the renderers and the
+allocators. The closest of them keeps 26.2 ps of setup at SS and 39.9 ps of
+hold at FF (`make slvt-hold`, record "Release 2.1 run"). At the SRAM inputs,
+144 of 1,800 pins have both.
 
 Open at the release, by class:
 
@@ -132,31 +134,33 @@ Open at the release, by class:
   nothing at the ports that a run can aim at. The catch of each of the two
   control mutants rests on a few meetings in one run (three tile-map reads and
   two lens writes in the `banks` run), so another seed of that run could miss
-  them. Sign-off's comparison of the RTL with the netlist rests 560 of 28,462
-  compare points on random cycles (8,188 of 8,748 registers' next states
-  proved). The lockstep comparison starts from a zero state, and in its stream
-  comparison copy b's protocol is not judged.
-- Layout. The DRC draws left 151 of the die's 528 windows unjudged, with 8.3%
-  of the signal wire (50,008 um): 108 over the SRAMs, 30 on the die's edge and
-  13 in the channels, the most in the channel window at column 34, row 10
-  (1,830 um). The record "DRC draws of release 2.0" lists each. A draw run on
-  the DRC check alone records no GDS checksum, so the listing holds it to the
-  release's final DEF and to the default draw's clips instead.
+  them. Sign-off's comparison of the RTL with the netlist rests 563 of 28,468
+  compare points on random cycles. The lockstep comparison starts from a zero
+  state, and in its stream comparison copy b's protocol is not judged. A core
+  reset that asserts within the setup window of the `reg_clk` edge at which
+  the port would answer is covered by review alone (design review, DR-51).
+- Layout. Four DRC draws of the release GDS, the default one and three
+  more, left 284 of the die's 528 windows unjudged, with 27.2% of the signal
+  wire (164,451 um): 179 over the SRAMs, 59 on the die's edge and 46 in the
+  channels (record "Release 2.1 run"). Release 2.0's 21 further draws judged
+  its own GDS and do not carry over to this layout.
 - Estimates and integration. The SRAM figures and the power rest on
   typical-only views, and the block has not been timed flat inside a chip. The
   clock trunk takes more than its 130 ps budget at SS, as in release 1.1.
-  Sign-off's extraction gives about 8% less net capacitance than the flow's,
-  so the ECO stage's 12 ps hold margin keeps 11.1 ps at sign-off.
-- Checks. The bench's twelve runs took 40.0 s together in the release run,
-  at sign-off's aim of 40 s, and their time follows the machine's load (55 s
-  in the release 2.0 run, 42 s in CI on the release commit). The shift-mode
-  input hold report moves the `scan_en` case to the scan flops' SE pins, so
-  it does not cover the lockup latch or the clock gates' own SE checks.
+  The ECO stage times hold with both corners loaded, which takes an input's
+  reference clock arrival from the slow corner, so it left the input path from
+  `lum_data[24]` at 11.1 ps at FF on its own extraction (11.3 ps on
+  sign-off's); it leaves ports to the chip.
+- Checks. The bench's twelve runs took 62 s together in the release run, over
+  sign-off's aim of 40 s; on this machine release 2.0.1's bench took 57 to
+  66 s. The shift-mode input hold report moves the `scan_en` case to the scan
+  flops' SE pins and the scan multiplexers' enables, so it does not cover the
+  lockup latch or the clock gates' own SE checks.
 
 `signoff/pending` is empty, and no locked limit misstates the requirements.
 The integration notes (`doc/integration.rst`, "The 1.25 GHz grade") give the
 port budgets, clock insertion, power and IR assumptions, SLVT share and the
-changes from release 1.3 for the chip.
+changes from release 2.0.1 for the chip.
 
 ## Earlier releases
 
@@ -203,8 +207,8 @@ equivalence check of the synthesized and the placed netlists against the RTL,
 early sign-off of the placed design, then the clock trunk, routing, the ECO
 stage and GDS, the ECO stage's stop on a broken margin, the clock report on
 the layout's own parasitics, the scan shift simulation on the final netlist,
-the hand-off views with their check, and the lockstep comparison with release
-1.3's RTL, which runs once `rtl/` differs from it. It then waits for the
+the hand-off views with their check, and the lockstep comparison with the
+reference RTL, which runs once `rtl/` differs from it. It then waits for the
 bench. It took 14 min 44 s on a fresh clone of commit 13b2399, release
 2.0.1's commit, with an empty home folder, beside the release 2.0.1 run.
 
@@ -222,10 +226,11 @@ of `runs/signoff.csv` before the release bars compare with them.
 1.3's, once `make signoff-1.3` has built them. `make fold-check` compares a
 tree with release 1.3's patched copy byte for byte, as was done once at the
 fold (`make fold-check-bad` plants a difference), and `make lockstep` and
-`make lockstep-bad` run the lockstep comparison with release 1.3's RTL and its
+`make lockstep-bad` run the lockstep comparison with the reference RTL
+(release 1.3's function with release 2.1's core-reset mend) and its
 planted differences. `make plant-bench` runs the `banks` run on copies with
 each of the two planted control mutants, which it must fail, and without them,
-and `make plant-streams` compares the planted copies with release 1.3's RTL in
+and `make plant-streams` compares the planted copies with the reference RTL in
 the lockstep. `make drc-windows DRC_DRAWS="..."` lists the windows that
 sign-off's DRC draws judged, from the draws' own folders, and
 `make drc-windows-bad` sees it fail on broken draws; it stays outside
@@ -255,7 +260,7 @@ that the flow calls, their versions and the step each one runs are listed in
 | `constraints/` | timing constraints for the functional and scan-shift modes |
 | `flow/` | layout scripts: floorplan, pins, power grid, scan, placement and spare cells, clock tree, routing, ECO, GDS, hand-off views |
 | `checks/` | the project's own checks: floorplan and scan, placed and routed path classes, DRC windows judged, clock skew and insertion, hold-buffer and SLVT shares, port hold, SLVT and hold cells, power split, hand-off views |
-| `releases.mk` | the earlier releases' trees, the fold check, the lockstep comparison with release 1.3 and the planted mutants |
+| `releases.mk` | the earlier releases' trees, the fold check, the lockstep comparison with the reference RTL and the planted mutants |
 | `signoff/` | the sign-off configuration of the 1.25 GHz grade and the specification's locked limits |
 | `doc/` | specification, interface, design review, integration notes with the hand-off views, pictures |
 | `runs/` | table of runs and a record of each run that decided something |
