@@ -50,9 +50,9 @@ pins and pin order are release 2.0's, and no other behavior changed.
   1.3's RTL the mend differs only in the two `reset_sweep` runs (record
   "Release 2.1 run").
 
-The interface document also corrects two statements and fills nine gaps that
-change no behavior, among them when each configuration register is taken and
-the stream with three generators.
+The interface document and the specification also correct two statements and
+fill nine gaps that change no behavior, among them when each configuration
+register is taken and the stream with three generators.
 
 Its release run (record "Release 2.1 run") started from a fresh clone of that
 commit beside the project's folder and ran `make signoff
@@ -209,8 +209,8 @@ stage and GDS, the ECO stage's stop on a broken margin, the clock report on
 the layout's own parasitics, the scan shift simulation on the final netlist,
 the hand-off views with their check, and the lockstep comparison with the
 reference RTL, which runs once `rtl/` differs from it. It then waits for the
-bench. It took 14 min 44 s on a fresh clone of commit 13b2399, release
-2.0.1's commit, with an empty home folder, beside the release 2.0.1 run.
+bench. It took 14 min 48 s on a fresh clone of commit 8171c17, which has
+release 2.1's sources and its run record, with an empty home folder.
 
 `make signoff` builds the 1.25 GHz grade from a clean checkout to the GDS,
 reports placed and routed timing by path class, runs the bench on the two
