@@ -236,12 +236,23 @@ port-hold-bad:
 	@grep -E "^clk +[0-9.]+ +[0-9]+ +[1-9][0-9]* " $(BAD_DIR)/port_hold_gated.rpt
 	@grep "FAIL, [1-9][0-9]* of [0-9]* registers of clk have no rising clock edge in shift mode" $(BAD_DIR)/port_hold_gated.rpt
 	@echo "== input hold in the shift mode with the SE pin of u_regport.xreq on a scan multiplexer's inverted enable"
-	@sed -e 's/( u_regport\.xreq[^ ]* SE ) //' -e 's/^\( *- scan_mux_0_enable_n \)/\1( u_regport.xreq$$_DFFE_PP_ SE ) /' \
+	@sed -e 's/ *( u_regport\.xreq[^ ]* SE )//' -e 's/^\( *- scan_mux_0_enable_n \)/\1( u_regport.xreq$$_DFFE_PP_ SE ) /' \
 	  $(FINAL_DEF) > $(BAD_DIR)/inverted_enable.def
 	@grep -q '^ *- scan_mux_0_enable_n ( u_regport.xreq' $(BAD_DIR)/inverted_enable.def || { echo "port-hold-bad: the SE pin was not moved"; exit 1; }
+	@[ "$$(grep -o '( u_regport\.xreq[^ ]* SE )' $(BAD_DIR)/inverted_enable.def | wc -l)" = 1 ] || { echo "port-hold-bad: the SE pin is on two nets"; exit 1; }
 	@{ $(call port_hold,shift,$(BAD_DIR)/port_hold_inverted.rpt,DEF=$(BAD_DIR)/inverted_enable.def); } > /dev/null
 	@[ "$$(cat $(BAD_DIR)/port_hold_inverted.rpt.status)" != 0 ] || { echo "port-hold-bad: an inverted scan enable passed"; exit 1; }
 	@grep "FAIL, scan_en does not reach 1 SE pins, such as u_regport.xreq.*/SE" $(BAD_DIR)/port_hold_inverted.rpt
+	@echo "== input hold in the shift mode with the SE pin of u_regport.xreq behind one inverter on scan_en"
+	@awk '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS", $$2 + 1, ";"; print "    - planted_inverter INVx1_ASAP7_75t_R ;"; next } \
+	  /^NETS [0-9]+ ;/ { print "NETS", $$2 + 1, ";"; print "    - planted_inverter_out ( planted_inverter Y ) ( u_regport.xreq$$_DFFE_PP_ SE ) + USE SIGNAL ;"; next } \
+	  { sub(/\( PIN scan_en \)/, "( PIN scan_en ) ( planted_inverter A )"); gsub(/ *\( u_regport\.xreq[^ ]* SE \)/, ""); print }' \
+	  $(FINAL_DEF) > $(BAD_DIR)/odd_enable.def
+	@grep -q '( PIN scan_en ) ( planted_inverter A )' $(BAD_DIR)/odd_enable.def || { echo "port-hold-bad: the inverter was not planted"; exit 1; }
+	@[ "$$(grep -o '( u_regport\.xreq[^ ]* SE )' $(BAD_DIR)/odd_enable.def | wc -l)" = 1 ] || { echo "port-hold-bad: the SE pin is on two nets"; exit 1; }
+	@{ $(call port_hold,shift,$(BAD_DIR)/port_hold_odd.rpt,DEF=$(BAD_DIR)/odd_enable.def); } > /dev/null
+	@[ "$$(cat $(BAD_DIR)/port_hold_odd.rpt.status)" != 0 ] || { echo "port-hold-bad: an SE pin on an inverted scan enable passed"; exit 1; }
+	@grep "FAIL, scan_en reaches u_regport.xreq.*/SE inverted" $(BAD_DIR)/port_hold_odd.rpt
 	@echo "port-hold-bad: every broken input failed, as it must"
 
 # Workload power by unit from a sign-off run's per-instance table and the

@@ -98,8 +98,7 @@ if {$mode eq "shift" && $scan_enable_case eq "flops"} {
   # here. Timing repair may buffer it through pairs of inverters, so each net
   # carries its count of inversions, and every pin must see scan_en itself.
   set nets [list [list [get_nets scan_en] 0]]
-  set reached 0
-  set reached_names {}
+  set reached [dict create]
   while {[llength $nets] > 0} {
     set nets [lassign $nets entry]
     lassign $entry net inverted
@@ -110,8 +109,7 @@ if {$mode eq "shift" && $scan_enable_case eq "flops"} {
         if {$inverted} {
           fail "scan_en reaches [get_full_name $pin] inverted"
         }
-        incr reached
-        lappend reached_names [get_full_name $pin]
+        dict set reached [get_full_name $pin] 1
       } elseif {[regexp {^(BUF|HB|INV)} $cell]} {
         set flip [string match INV* $cell]
         lappend nets [list [get_nets -of_objects [get_pins -of_objects $instance -filter "direction == output"]] \
@@ -121,7 +119,7 @@ if {$mode eq "shift" && $scan_enable_case eq "flops"} {
       }
     }
   }
-  puts "port hold: scan_en reaches $reached pins, the SE pins of scan flops and clock gates and [llength $mux_pins] of scan multiplexers"
+  puts "port hold: scan_en reaches [dict size $reached] pins, the SE pins of scan flops and clock gates and [llength $mux_pins] of scan multiplexers"
 
   # Every SE pin that no tie cell holds must see scan_en
   set missed {}
@@ -130,7 +128,7 @@ if {$mode eq "shift" && $scan_enable_case eq "flops"} {
     if {[llength $drivers] > 0 && [string match TIE* [get_property [[lindex $drivers 0] instance] ref_name]]} {
       continue
     }
-    if {[get_full_name $pin] ni $reached_names} {
+    if {![dict exists $reached [get_full_name $pin]]} {
       lappend missed [get_full_name $pin]
     }
   }
