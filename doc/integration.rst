@@ -94,10 +94,10 @@ The ECO stage's 12 ps hold margin at FF is held on the flow's own extraction
 (the OpenRCX rules of the platform, its one model), in a session with the SS
 and FF corners of both modes loaded, and the finish stage's extraction of the
 final layout confirms it for every path from a register (12.1 ps at FF). The
-input path from ``lum_data[24]`` to ``u_lum.in_data[24]`` keeps 11.1 ps there:
-with both corners loaded the timer takes the input's reference clock arrival
-from the slow corner, which hid it from the ECO stage, and the stage leaves
-ports to the chip. Budget the north inputs' hold with this figure. On
+input paths from ``lum_data[24]`` and ``lum_data[25]`` keep 11.1 and 11.2 ps
+there: with both corners loaded the timer takes an input's reference clock
+arrival from the slow corner, which hid them from the ECO stage. Budget the
+north inputs' hold with these figures. On
 sign-off's extraction the margin keeps 11.1 ps.
 
 The timing models give the clock tree path from the clock pin to the

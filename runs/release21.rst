@@ -137,8 +137,14 @@ multiplexers' AO22 pins and folded their inverters into an inverter tree of
 its own. The floorplan stage now marks each multiplexer, its inverter and both
 of its nets don't-touch. Repair still buffers scan_en through pairs of
 inverters elsewhere, so the report now follows scan_en through inverters,
-counts them, and fails on an SE pin that sees it inverted or not at all
-(``make port-hold-bad`` moves one SE pin onto an inverted enable).
+counts them, and fails on an SE pin that sees it inverted or not at all.
+``make port-hold-bad`` moves one SE pin onto a multiplexer's inverted enable,
+and plants an inverter in front of it. In this run the first of these left
+the pin on its own net too, because the pattern that removes it wanted a
+space after it, and the report failed only because the DEF reader kept the
+later net. Commit 4deb48f mends the plant, adds the second, and stops the
+target unless the moved pin is on exactly one net. On this run's layout
+both fail as they must, and the report's lines are unchanged.
 
 Routed timing by path class
 ---------------------------
@@ -179,12 +185,14 @@ Sign-off's extraction gives 92.7 pF of net capacitance against 100.5 pF in
 
 The ECO stage put 40 delay cells in and reported no endpoint under its 12 ps
 margin at FF, in its session with the SS and FF corners of both modes loaded.
-Timed alone at FF, the input path from ``lum_data[24]`` to
-``u_lum.in_data[24]`` keeps 11.1 ps on the flow's extraction and 11.3 ps on
-sign-off's (port-hold report). With both corners loaded, the timer takes the
-input's reference clock arrival from the slow corner, which hides this. The
-ECO stage leaves ports to the chip, as before, and release 2.0.1's input hold
-was 11.9 ps at ``lum_data[1]``. Every register-to-register endpoint keeps
+Timed alone at FF, the input paths from ``lum_data[24]`` and ``lum_data[25]``
+to ``u_lum.in_data`` keep 11.1 and 11.2 ps on the flow's extraction, and the
+first 11.3 ps on sign-off's (port-hold report). With both corners loaded, the
+timer takes the input's reference clock arrival from the slow corner, which
+hid them from the ECO stage. Both are open, and ``runs/hold_open.txt`` lists
+them since after this run; the list stops the ECO stage on nothing and changes
+no cell. Release 2.0.1's input hold was 11.9 ps at
+``lum_data[1]``. Every register-to-register endpoint keeps
 12.1 ps or more on the flow's extraction; sign-off's worst hold, 11.1 ps, is
 the scan path into ``u_alloc.cluster_count[5]``.
 

@@ -44,8 +44,8 @@ pins and pin order are release 2.0's, and no other behavior changed.
   RTL.
 - Layout. A clock leaf whose registers spread more than 100 um is halved, and
   each scan multiplexer is kept as built through timing repair. The port-hold
-  report follows `scan_en` through inverters and fails on an SE pin it does
-  not reach.
+  report follows `scan_en` through inverters and fails on an SE pin that sees
+  it inverted or that it does not reach.
 - Lockstep. The lockstep reference is now the mended RTL. Against release
   1.3's RTL the mend differs only in the two `reset_sweep` runs (record
   "Release 2.1 run").
@@ -76,7 +76,7 @@ on the register port) from one variable each, and its sign-off configuration is
 `signoff/chiniot_lse_fast.toml` with the specification's limits of the grade.
 Timing repair closes every class by sizing and buffering in RVT and LVT, and an
 ECO stage stops on any endpoint left under its 12 ps hold margin at FF unless
-the run record lists it (`runs/hold_open.txt`, empty).
+the run record lists it (`runs/hold_open.txt`).
 
 Release 2.0.1 (commit 13b2399) completed release 2.0's hand-off with the same
 layout: the `banks` run catches the two control mutants that release 2.0 left,
@@ -97,7 +97,7 @@ on the typical-only fakeram views and are estimates.
 | Setup at SS, both modes, extracted | slack 0 or more | +31.2 ps | +23.8 ps (tile setup, green) |
 | Hold at FF, both modes, extracted | slack 0 or more | +11.9 ps (`reg_wdata[2]`) | +11.1 ps (scan input of `u_alloc.cluster_count[5]`, blue) |
 | Recovery and removal of the port flops' clear | slack 0 or more | | +177.4 ps at SS, +94.1 ps at FF |
-| Hold margin at FF by the ECO stage, on the flow's extraction | 12 ps at every endpoint | no delay cell needed | 40 delay cells; 12.1 ps or more from every register, 11.1 ps on the input path from `lum_data[24]` (open) |
+| Hold margin at FF by the ECO stage, on the flow's extraction | 12 ps at every endpoint | no delay cell needed | 40 delay cells; 12.1 ps or more from every register, 11.1 and 11.2 ps on the input paths from `lum_data[24]` and `lum_data[25]` (open, in `runs/hold_open.txt`) |
 | Routed setup at SS on the flow's extraction, limiting class | | | +17.3 ps, tile setup (Liberty minimum period 782.66 ps) |
 | Input hold at FF, own report | slack 0 or more | +11.9 ps, functional mode | +11.3 ps (`lum_data[24]`) in the functional and the shift mode |
 | Sustained phase pixels, three colors | 6.0 Gpix/s (1.3), 7.0 Gpix/s (2.x) or more | 6.376 Gpix/s | 7.500 Gpix/s |
@@ -148,9 +148,10 @@ Open at the release, by class:
   typical-only views, and the block has not been timed flat inside a chip. The
   clock trunk takes more than its 130 ps budget at SS, as in release 1.1.
   The ECO stage times hold with both corners loaded, which takes an input's
-  reference clock arrival from the slow corner, so it left the input path from
-  `lum_data[24]` at 11.1 ps at FF on its own extraction (11.3 ps on
-  sign-off's); it leaves ports to the chip.
+  reference clock arrival from the slow corner, so it did not see the input
+  paths from `lum_data[24]` and `lum_data[25]`, which keep 11.1 and 11.2 ps at
+  FF on its own extraction alone (11.3 ps on sign-off's), under its 12 ps
+  margin. `runs/hold_open.txt` lists both as open.
 - Checks. The bench's twelve runs took 62 s together in the release run, over
   sign-off's aim of 40 s; on this machine release 2.0.1's bench took 57 to
   66 s. The shift-mode input hold report moves the `scan_en` case to the scan
