@@ -273,7 +273,7 @@ lists what each run checks.
      - The three port registers also take the synchronized core reset as an asynchronous clear, so they fall with ``rst_n``. Their synchronous reset stays, so they leave the reset with the logic behind them, and each output still comes from a flip-flop.
      - ``reset_sweep`` (requests and a ``lum_sof`` held across the fall), the check before every ``clk`` edge of a core reset in every run
    * - DR-50
-     - A write to red's ``BASE`` is performed about 24 ns after ``reg_req`` rises, and ``rst_n`` falls at 34 ns while its acknowledge crosses to ``reg_clk``. The reset clears ``BASE``, and ``reg_ack`` still rises at about 59 ns, so the write is lost (33 of 50 reset times one ``clk`` cycle apart). A read in that window returns values from before the reset.
+     - A write to red's ``BASE`` is performed about 24 ns after ``reg_req`` rises, and ``rst_n`` falls at 34 ns while its acknowledge crosses to ``reg_clk``. The reset clears ``BASE``, and ``reg_ack`` still rises at about 49 ns, so the write is lost (20 of 50 reset times one ``clk`` cycle apart). A read in that window returns values from before the reset.
      - high
      - A third reset synchronizer brings ``rst_n`` onto ``reg_clk`` with an asynchronous assert. The port answers only while it is released, so the request stays up through the reset and the core, whose request synchronizer the reset cleared, serves it again after it. The first acknowledge taken after the reset was sampled after ``rst_n`` rose, so it belongs to the new access.
      - ``reset_sweep`` (the core reset swept over 110 offsets of a write and 96 of a read, each judged by whether ``reg_ack`` rose before the fall)

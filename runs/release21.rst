@@ -13,7 +13,7 @@ RTL with release 2.0's floorplan, clock structure, power grid and flow:
   reset as an asynchronous clear (DR-49).
 * The register port answered an acknowledge that had crossed while a core
   reset undid the access, so a write performed just before ``rst_n`` fell was
-  lost (33 of 50 reset times one ``clk`` cycle apart). A third synchronizer
+  lost (20 of 50 reset times one ``clk`` cycle apart). A third synchronizer
   brings ``rst_n`` onto ``reg_clk``, and the port answers only while it is
   released, so the core serves the access again after the reset (DR-50,
   DR-51).
