@@ -86,7 +86,8 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/placed.odb $(SDC_FILE) flow/cts.tcl flow/cl
 $(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/cts.odb $(SDC_FILE) flow/route.tcl flow/clock_trunk.tcl flow/corners.tcl flow/back.mk $(FLOW_COMMON)
 	$(call run_stage,route)
 
-$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/routed.odb $(SDC_FILE) flow/eco.tcl $(ECO_HOLD_OPEN) flow/corners.tcl flow/back.mk $(FLOW_COMMON)
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/routed.odb $(SDC_FILE) flow/eco_hold.tcl flow/eco.tcl $(ECO_HOLD_OPEN) flow/corners.tcl flow/back.mk $(FLOW_COMMON)
+	$(call run_stage,eco_hold)
 	$(call run_stage,eco)
 
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
@@ -119,17 +120,34 @@ doc/clock_trunk.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ PLACED_DEF=$(LAYOUT_DIR)/final.def PICTURE_CLOCK=1 $(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl
 
 # The ECO stage must stop when an endpoint is left below the hold margin and
-# the record does not list it: here no delay cell is allowed at a 40 ps margin
+# the record does not list it: here no delay cell is allowed at a 40 ps margin.
+# It must also stop on an endpoint that only its first session, the fast corner
+# timed alone, puts below the margin: here one listed endpoint is given -1 ps,
+# at a margin of 0 ps that no endpoint misses with both corners loaded.
 .PHONY: eco-hold-bad
 ECO_BAD_DIR = $(LAYOUT_DIR)/bad_eco
+ECO_ALONE_DIR = $(ECO_BAD_DIR)/alone
 
 eco-hold-bad: $(LAYOUT_DIR)/routed.odb
 	@rm -rf $(ECO_BAD_DIR)
-	@mkdir -p $(ECO_BAD_DIR)
+	@mkdir -p $(ECO_ALONE_DIR)
 	@ln -s $(abspath $(LAYOUT_DIR)/routed.odb) $(ECO_BAD_DIR)/routed.odb
 	@echo "check: the ECO stage with no round of delay cells at a margin of 40 ps"
+	@LAYOUT_DIR=$(ECO_BAD_DIR) ECO_HOLD_MARGIN=40 $(PNR_RUN) flow/eco_hold.tcl > $(ECO_BAD_DIR)/eco_hold.log 2>&1 \
+	  || { echo "check: the first session failed"; exit 1; }
+	@grep "^eco_hold: [1-9][0-9]* endpoints below 40 ps" $(ECO_BAD_DIR)/eco_hold.log
 	@! LAYOUT_DIR=$(ECO_BAD_DIR) ECO_HOLD_ROUNDS=0 ECO_HOLD_MARGIN=40 $(PNR_RUN) flow/eco.tcl > $(ECO_BAD_DIR)/eco.log 2>&1 \
 	  || { echo "check: endpoints left below the margin passed"; exit 1; }
 	@grep -m 3 "below the margin and not listed as open" $(ECO_BAD_DIR)/eco.log
 	@grep "are not listed as open" $(ECO_BAD_DIR)/eco.log
+	@echo "check: the ECO stage at a margin of 0 ps with one endpoint of the first session's list at -1 ps"
+	@ln -s $(abspath $(LAYOUT_DIR)/routed.odb) $(ECO_ALONE_DIR)/routed.odb
+	@ln -s $(abspath $(ECO_BAD_DIR)/eco_routed.spef) $(ECO_ALONE_DIR)/eco_routed.spef
+	@head -n 1 $(ECO_BAD_DIR)/eco_hold_ff.txt | awk 'NF == 2 { print $$1, -1.0 }' > $(ECO_ALONE_DIR)/eco_hold_ff.txt
+	@grep -q -- " -1$$" $(ECO_ALONE_DIR)/eco_hold_ff.txt || { echo "check: the endpoint was not planted"; exit 1; }
+	@! LAYOUT_DIR=$(ECO_ALONE_DIR) ECO_HOLD_ROUNDS=0 ECO_HOLD_MARGIN=0 $(PNR_RUN) flow/eco.tcl > $(ECO_ALONE_DIR)/eco.log 2>&1 \
+	  || { echo "check: an endpoint below the margin at the fast corner timed alone passed"; exit 1; }
+	@grep "^eco: 1 endpoints below 0 ps of hold at ff timed alone" $(ECO_ALONE_DIR)/eco.log
+	@grep "^eco: 0 delay cells, 1 endpoints still below 0 ps" $(ECO_ALONE_DIR)/eco.log
+	@grep -F "$$(awk '{ print $$1 }' $(ECO_ALONE_DIR)/eco_hold_ff.txt) below the margin and not listed as open, hold -1.0 ps" $(ECO_ALONE_DIR)/eco.log
 	@echo "check: the endpoints left below the margin failed, as they must"

@@ -11,23 +11,44 @@ foreach lib $::env(LIB_FILES) {
   lappend fast_lib_files $lib
 }
 
-# Time the functional mode at both corners
+# Time the functional mode at both corners, or at the one that TIMING_CORNER
+# names alone. The port budgets are referenced to one register's clock arrival,
+# which the constraints pick over every corner loaded, so only a corner timed
+# alone reads its ports as sign-off does.
+set corner_libs [dict create ss $::env(LIB_FILES) ff $fast_lib_files]
+if {[info exists ::env(TIMING_CORNER)]} {
+  if {![dict exists $corner_libs $::env(TIMING_CORNER)]} {
+    error "corners: TIMING_CORNER must be one of [dict keys $corner_libs], not $::env(TIMING_CORNER)"
+  }
+  set corner_libs [dict filter $corner_libs key $::env(TIMING_CORNER)]
+}
 set_mode func
-define_scene ss -mode func -liberty $::env(LIB_FILES)
-define_scene ff -mode func -liberty $fast_lib_files
-set corners {ss ff}
+dict for {corner libs} $corner_libs {
+  define_scene $corner -mode func -liberty $libs
+}
+set corners [dict keys $corner_libs]
 
-# Add scan shift at both corners. Shift times the two clocks as one, so its
+# Add scan shift at the same corners. Shift times the two clocks as one, so its
 # hold checks across them must be repaired with those of the functional mode.
-proc read_shift_mode {} {
+# A SPEF reaches only the scenes defined before it is read.
+proc define_shift_scenes {} {
   set_mode shift
-  define_scene ss_shift -mode shift -liberty $::env(LIB_FILES)
-  define_scene ff_shift -mode shift -liberty $::fast_lib_files
+  dict for {corner libs} $::corner_libs {
+    define_scene ${corner}_shift -mode shift -liberty $libs
+    lappend ::corners ${corner}_shift
+  }
+  set_mode func
+}
+
+proc read_shift_mode {} {
+  if {"[lindex $::corners 0]_shift" ni $::corners} {
+    define_shift_scenes
+  }
+  set_mode shift
   set ::LSE_MODE shift
   read_sdc $::env(SDC_FILE)
   set ::LSE_MODE func
   set_mode func
-  lappend ::corners ss_shift ff_shift
 }
 
 # Report the worst setup and hold slack of each corner
@@ -37,4 +58,21 @@ proc report_corners {stage} {
     set hold [sta::worst_slack -min -scene $corner]
     puts [format "%s: %s setup WNS %.1f ps, hold WNS %.1f ps" $stage $corner $setup $hold]
   }
+}
+
+# List the hold endpoints below the margin over every corner loaded, with their
+# worst slack in ps
+proc narrow_hold_endpoints {margin} {
+  set endpoints [dict create]
+  foreach scene $::corners {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_full_name [$path pin]]
+      set slack [expr {[$path slack] * 1e12}]
+      if {![dict exists $endpoints $pin] || $slack < [dict get $endpoints $pin]} {
+        dict set endpoints $pin $slack
+      }
+    }
+  }
+  return $endpoints
 }

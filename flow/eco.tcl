@@ -7,33 +7,35 @@ set ::clock_tree_built 1
 read_constraints
 read_shift_mode
 
-# Time the routed wires as extracted
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $layout_dir/eco_routed.spef
+# Time the routed wires as the stage's first session extracted them
 read_spef $layout_dir/eco_routed.spef
 report_corners eco_routed
+
+# Read the endpoints below the margin at the fast corner timed alone, which the
+# first session listed. With both corners loaded here, the fast corner's input
+# paths read a little more hold than they have.
+set margin $::env(ECO_HOLD_MARGIN)
+set alone [dict create]
+set file [open $layout_dir/eco_hold_ff.txt]
+foreach line [split [read $file] \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+    error "eco: unreadable line in $layout_dir/eco_hold_ff.txt: $line"
+  }
+  if {[lindex $line 1] < $margin} {
+    dict set alone [lindex $line 0] [lindex $line 1]
+  }
+}
+close $file
+puts "eco: [dict size $alone] endpoints below $margin ps of hold at ff timed alone"
 
 # Note the cells that stand in the routed design
 set block [ord::get_db_block]
 set routed_cells [dict create]
 foreach inst [$block getInsts] {
   dict set routed_cells [$inst getName] 1
-}
-
-# List the hold endpoints below the margin, with their worst slack in ps
-proc narrow_hold_endpoints {margin} {
-  set endpoints [dict create]
-  foreach scene $::corners {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000 \
-                    -endpoint_path_count 1 -slack_max $margin] {
-      set pin [get_full_name [$path pin]]
-      set slack [expr {[$path slack] * 1e12}]
-      if {![dict exists $endpoints $pin] || $slack < [dict get $endpoints $pin]} {
-        dict set endpoints $pin $slack
-      }
-    }
-  }
-  return $endpoints
 }
 
 # The worst setup slack at a pin or port over every scene, in ps
@@ -51,6 +53,20 @@ proc setup_slack {pin} {
   return $worst
 }
 
+# Add the endpoints that the fast corner timed alone puts below the margin and
+# that have no delay cell yet, with their slack from that session
+proc with_alone {endpoints} {
+  dict for {pin slack} $::alone {
+    if {[dict exists $::treated $pin]} {
+      continue
+    }
+    if {![dict exists $endpoints $pin] || $slack < [dict get $endpoints $pin]} {
+      dict set endpoints $pin $slack
+    }
+  }
+  return $endpoints
+}
+
 # Put a delay cell in front of each endpoint that meets hold by less than the
 # margin. Timing the block flat in the chip reads a few ps less hold than
 # timing it alone, and the route stage repaired hold on estimated wires, so the
@@ -60,11 +76,11 @@ proc setup_slack {pin} {
 # them.
 global_route -start_incremental
 unset_dont_use $::env(ECO_HOLD_CELL)
-set margin $::env(ECO_HOLD_MARGIN)
 set inserted 0
 set skipped [dict create]
+set treated [dict create]
 for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
-  set endpoints [narrow_hold_endpoints $margin]
+  set endpoints [with_alone [narrow_hold_endpoints $margin]]
   foreach pin [dict keys $skipped] {
     dict unset endpoints $pin
   }
@@ -86,13 +102,14 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
     }
     set location [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY]
     incr inserted
+    dict set treated $pin 1
     insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [get_pins $pin] \
       -location [list [um [lindex $location 1]] [um [lindex $location 2]]] \
       -buffer_name hold_eco_$inserted -net_name hold_eco_net_$inserted
   }
 }
 set_dont_use $::env(ECO_HOLD_CELL)
-set endpoints [narrow_hold_endpoints $margin]
+set endpoints [with_alone [narrow_hold_endpoints $margin]]
 puts "eco: $inserted delay cells, [dict size $endpoints] endpoints still below $margin ps"
 report_corners eco
 
