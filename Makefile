@@ -39,7 +39,7 @@ include releases.mk
 help:
 	@echo "targets of the 1.25 GHz grade: synth synth-g3 eq eq-synth eq-placed early bench ci signoff views views-check,"
 	@echo "  plant-bench plant-streams path-classes-routed drc-windows, and those of the layout flow and of the checks;"
-	@echo "  earlier releases: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0.1 signoff-1.3 fold-check fold-check-bad"
+	@echo "  earlier releases: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0.1 release-2.1 signoff-1.3 fold-check fold-check-bad"
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v

@@ -4,7 +4,7 @@
 # history into build/releases. The tree carries its own RTL, constraints, flow,
 # limits and sign-off configurations, and build/ holds no lock beside it.
 RELEASE_DIR := build/releases
-RELEASES := 1.0 1.1 1.2 1.3 2.0.1
+RELEASES := 1.0 1.1 1.2 1.3 2.0.1 2.1
 
 RELEASE_COMMIT_1.0 := 35b8f8d00fba7c3ee3fd89efad5d249404766eb7
 RELEASE_COMMIT_1.1 := 60afe34b59f8d630d235e077a37fb4fa4e6ee4fc
@@ -15,6 +15,7 @@ RELEASE_COMMIT_1.2 := 8d8614e2b63ddf19bfe5a65721d1c4c380e8acc1
 RELEASE_COMMIT_1.3 := 114b3fccb4926e0442436d3a265a82658919c835
 # Release 2.0.1 has release 2.0's layout, byte for byte
 RELEASE_COMMIT_2.0.1 := 13b23993d97d6d5e976d2458771d4f6be1c374fa
+RELEASE_COMMIT_2.1 := 087c4730a4e58f9fbf7cdbd285a666e4e8d811df
 
 # Goal, final DEF and its recorded sha256 in each tree
 RELEASE_GOAL_1.0 := gds
@@ -22,16 +23,19 @@ RELEASE_GOAL_1.1 := gds
 RELEASE_GOAL_1.2 := eco-gds
 RELEASE_GOAL_1.3 := metal-gds
 RELEASE_GOAL_2.0.1 := gds
+RELEASE_GOAL_2.1 := gds
 RELEASE_DEF_1.0 := build/chiniot_lse/layout/final.def
 RELEASE_DEF_1.1 := build/chiniot_lse/layout/final.def
 RELEASE_DEF_1.2 := build/chiniot_lse_eco/layout/final.def
 RELEASE_DEF_1.3 := build/chiniot_lse_metal/layout/final.def
 RELEASE_DEF_2.0.1 := build/chiniot_lse/layout/final.def
+RELEASE_DEF_2.1 := build/chiniot_lse/layout/final.def
 RELEASE_SHA256_1.0 := 95c520180e52399039e0488f189ce70d92de55e6544fd325d7f2012437f50ff5
 RELEASE_SHA256_1.1 := 93b2388b60ce8f3ab68208c0b7e1c65e1f7fc78eaedf1a509ef72fa3cae232c4
 RELEASE_SHA256_1.2 := 71ecfb68d34268f7f381cf851d674956817d54775d1a92e3c64c7229caf6419e
 RELEASE_SHA256_1.3 := f0995ec2b9ab1030a13348318c7607da2bebd335e1d5a97522aa6800bbe229e5
 RELEASE_SHA256_2.0.1 := b00c8c1ea31286553b6b8ccf97bcd2425ed2244f5a63b38181cefd60f7b3ab98
+RELEASE_SHA256_2.1 := 244dfb533da21eef2076b01e0026f8bacd4c5140e695ce004e786f4fc8412a24
 
 # Run make in a release tree with a clean environment, so that no setting of
 # this grade reaches it
