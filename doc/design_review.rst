@@ -14,7 +14,8 @@ both changes into the RTL and lays the block out anew at 800 ps, added DR-39 to
 DR-43. The plan of release 2.0.1, which completes release 2.0's hand-off with
 the same layout, added DR-44 to DR-48, and the plan of release 2.1, which mends
 two faults at the start of a core reset and lays the block out anew, added
-DR-49 to DR-54. The last column names the testbench
+DR-49 to DR-54. Release 2.1.1, which gives release 2.1's routed design the
+ECO stage's hold margin as sign-off times it, added DR-55. The last column names the testbench
 run, the flow step or the run that covers the row; the testbench's own guide
 lists what each run checks.
 
@@ -297,3 +298,8 @@ lists what each run checks.
      - medium
      - The local trees halve any leaf whose registers spread more than 100 um in half perimeter.
      - sign-off's clock check, record "Release 2.1 run"
+   * - DR-55
+     - The port budgets are referenced to the register nearest the mean clock arrival, which the constraints pick over the corners loaded when they are read. The ECO stage read them with both corners loaded and before the extracted wires, so it picked another register than sign-off. The input paths from ``lum_data[24]`` and ``lum_data[25]`` read 12.8 and 13.0 ps of hold at FF there, and 11.1 and 11.2 ps timed as sign-off times them, under the 12 ps margin.
+     - medium
+     - The stage's first session loads FF alone, reads the extracted wires before the constraints, and lists the endpoints under the margin; the second session, with both corners and both modes, takes each of them in its first round and keeps those that got no cell in its stop.
+     - ``make eco-hold-bad`` (one endpoint planted at -1 ps in the first session's list), ``make path-classes-routed``, record "Release 2.1.1 run"

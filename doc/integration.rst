@@ -24,10 +24,12 @@ outline are those of release 1.0, and the behavior at the ports is release
 The 1.25 GHz grade
 ------------------
 
-Every figure in this section comes from the release run of release 2.1 (the
-run record "Release 2.1 run"), but the list of changes from release 1.3, which
-comes from release 2.0's views. Release 2.1 mends two faults at the start of a
-core reset and is laid out anew. The grade runs ``clk`` at 1.25 GHz (800 ps) and
+Every figure in this section comes from the release run of release 2.1.1 (the
+run record "Release 2.1.1 run"), but the lists of changes from release 2.0.1
+and release 1.3, which come from release 2.1's and release 2.0's views.
+Release 2.1 mends two faults at the start of a core reset and is laid out
+anew, and release 2.1.1 is its layout with a hold delay cell on each of two
+north inputs. The grade runs ``clk`` at 1.25 GHz (800 ps) and
 ``reg_clk`` at 100 MHz. Its port budgets keep their shares of the period, on
 the assumption that the image pipeline and the drive block are closed at the
 same clock:
@@ -52,11 +54,11 @@ Mean clock arrival      SS           TT           FF
 ``reg_clk`` registers   79.1 ps      56.9 ps      45.4 ps
 ======================= ============ ============ ============
 
-The block keeps 11.3 ps of hold at FF at its inputs (``lum_data[24]``) in both
+The block keeps 13.0 ps of hold at FF at its inputs (``reg_addr[9]``) in both
 modes, and 11.1 ps inside (a scan path into
 ``g_color[2].u_slice.u_alloc.cluster_count[5]``), on sign-off's parasitics.
-Setup keeps 23.8 ps at SS (green's tile setup). The ECO stage gave every path
-from a register at least 12 ps of hold at FF on the flow's own extraction.
+Setup keeps 23.8 ps at SS (green's tile setup). The ECO stage gave every
+endpoint at least 12 ps of hold at FF on the flow's own extraction.
 
 Routed timing by path class
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -64,7 +66,7 @@ Routed timing by path class
 The same classes as the placed-timing table, timed on the routed design with
 propagated clocks and the flow's own extraction of the final layout
 (``final.spef``), one corner to a session (``make path-classes-routed`` in the
-release 2.1 run). Each endpoint counts once, in the class of its worst path:
+release 2.1.1 run). Each endpoint counts once, in the class of its worst path:
 
 ==================== ========= ========== ========= ==========================================================
 Class                Endpoints Setup, SS  Hold, FF  Worst setup path at SS
@@ -78,27 +80,24 @@ Running sum          84        +37.1 ps   +42.9 ps  ``u_solve.less`` to ``sum[26
 SRAM gate enables    24        +66.4 ps   +86.4 ps  ``u_front.held_valid`` to green's tile-map gate
 SRAM reads           252       +66.9 ps   no paths  blue drive table of generator 0 to ``u_regbank.mem_data[22]``
 Register-bank reads  133       +80.0 ps   +37.0 ps  ``u_regbank.state[2]`` to ``mem_data[89]``
-North ports          39        +164.7 ps  +11.1 ps  ``u_lum.ready`` to ``lum_ready``
+North ports          39        +164.7 ps  +13.3 ps  ``u_lum.ready`` to ``lum_ready``
 ==================== ========= ========== ========= ==========================================================
 
 The tile setup's carry chain limits the grade with 17.3 ps, and the Liberty
 views give a minimum period of 782.66 ps at SS. Sign-off times the same layout
 on its own extraction, which gave 92.7 pF of net capacitance in the release
-2.1 run against 100.5 pF in ``final.spef``, and finds 23.8 ps of setup on the
+2.1.1 run against 100.5 pF in ``final.spef``, and finds 23.8 ps of setup on the
 tile-setup path above and 11.1 ps of hold (the scan path into
 ``g_color[2].u_slice.u_alloc.cluster_count[5]``, which this table puts in the
 class "other" at +12.4 ps). The hold of the shift mode at FF is the same by
 class. No endpoint's worst hold path starts at an SRAM output.
 
 The ECO stage's 12 ps hold margin at FF is held on the flow's own extraction
-(the OpenRCX rules of the platform, its one model), in a session with the SS
-and FF corners of both modes loaded, and the finish stage's extraction of the
-final layout confirms it for every path from a register (12.1 ps at FF). The
-input paths from ``lum_data[24]`` and ``lum_data[25]`` keep 11.1 and 11.2 ps
-there: with both corners loaded the timer takes an input's reference clock
-arrival from the slow corner, which hid them from the ECO stage. Budget the
-north inputs' hold with these figures. On
-sign-off's extraction the margin keeps 11.1 ps.
+(the OpenRCX rules of the platform, its one model), with FF timed alone as
+sign-off times it, and the finish stage's extraction of the final layout
+confirms it at every endpoint (12.1 ps at FF, 13.3 ps at the inputs). On
+sign-off's extraction the margin keeps 11.1 ps inside the block and 13.0 ps
+at the inputs.
 
 The timing models give the clock tree path from the clock pin to the
 registers at the smallest input slew:
@@ -122,7 +121,7 @@ each SRAM for IR and power, 1.5 mW at one access per cycle of 1.0625 GHz
 scaled to 1.25 GHz, so 37.06 mW of it is that fixed share:
 
 ========================== ============ ============ ============
-Unit, mW at TT             Release 1.3  Release 2.0  Release 2.1
+Unit, mW at TT             Release 1.3  Release 2.0  Release 2.1.1
 ========================== ============ ============ ============
 Row stores (3)             0.80         0.84         0.84
 Cluster lists (3)          0.42         0.42         0.42
@@ -148,7 +147,23 @@ SLVT cells are 0.66% of the block's cells, 1.49% at most in one unit (the blue
 renderer), all from synthesis; timing repair uses RVT and LVT only. Hold
 buffers take 2.82% of the standard-cell area.
 
-For you, release 2.1 differs from release 2.0.1 in these points
+For you, release 2.1.1 differs from release 2.1 in these points
+(``make views-compare`` with release 2.1's views, from its release run):
+
+* The layout has two more HB1 delay cells, in front of
+  ``u_lum.in_data[24]`` and ``u_lum.in_data[25]``, in place of four filler
+  cells, with their four nets. The ECO stage's other 40 delay cells keep
+  their places, and 26 of them carry another number in their names
+  (``hold_eco_N``). The ports, the LEF abstract and the pin order are equal.
+* In the Liberty views only the arcs of ``lum_data[24]`` and
+  ``lum_data[25]`` moved by more than 1 ps. At the table point that moved
+  most, their hold constraint fell by 28.9 and 27.7 ps at SS (12.6 and
+  12.0 ps at FF), and their setup constraint rose by 33.4 and 32.1 ps at SS
+  (14.7 and 14.0 ps at FF). Sign-off's setup check with the north budget
+  still passes on both.
+* The cell area in the views grew from 24,535.737 to 24,535.854 um2.
+
+Release 2.1 differed from release 2.0.1 in these points
 (``make views-compare`` with release 2.0.1's views, built by
 ``make release-2.0.1``):
 
@@ -437,7 +452,7 @@ Test pin         Dir   Use
 
 In functional use tie ``scan_en`` and ``scan_mode`` low. Every flop but the
 three reset synchronizers and the unused spare flops is scanned, 8,717 in
-eight chains of 1,089 to 1,090 flops in release 2.1. The chains are stitched
+eight chains of 1,089 to 1,090 flops in release 2.1.1. The chains are stitched
 by location along the strip, and chain 7 ends with the ``reg_clk`` flops of
 the register port behind one lockup latch. The seven port flops with an
 asynchronous clear take their scan input through a multiplexer (an AO22 and

@@ -400,7 +400,13 @@ inputs, whose margin the zero minimum input delay at the mean clock arrival
 sets. Timing the block flat in the chip can read a few ps less hold inside it
 than timing it alone, so the ECO stage then times the routed design on its
 extracted wires and puts one HB1 delay cell in front of every endpoint that
-meets hold by less than 12 ps, where setup keeps at least 60 ps. It routes only
+meets hold by less than 12 ps, where setup keeps at least 60 ps. The port
+budgets are referenced to the register nearest the mean clock arrival over the
+corners loaded when the constraints are read, so the stage first lists the
+endpoints under the margin with FF alone loaded and the extracted wires read
+before the constraints, as sign-off times them, and then inserts the cells
+with both corners and both modes loaded, taking every endpoint that either
+session puts under the margin. It routes only
 the changed nets. An endpoint left under 12 ps, because its setup keeps less
 than 60 ps or three rounds did not lift it, stops the stage unless the run
 record lists it as open with both slacks (``runs/hold_open.txt``). Each cell adds 12 to 39 ps at FF (median 14 ps) and 27 to

@@ -29,19 +29,22 @@ DRC draws of 2.0    3abe6e1   DRC          --         --       --       --      
 release 2.0.1       13b2399   release      +21.5      0        +11.1 FF 0          0      7,266 um2    ``release201.rst``
 2.1, first layout   1847081   slack        +15.7      0        +10.2 FF --         --     --           ``release21.rst``
 release 2.1         087c473   release      +23.8      0        +11.1 FF 0          0      7,199 um2    ``release21.rst``
+release 2.1.1       87ef468   release      +23.8      0        +11.1 FF 0          0 (9)  7,199 um2    ``release211.rst``
 =================== ========= ============ ========== ======== ======== ========== ====== ============ =================================
 
 Cell area counts standard cells alone, without the 17,697 um2 of macros. The
 DRC count is the sign-off deck's markers beyond those of stock blocks, or the
 router's own markers where marked (fl); the DRC draws of release 2.0 give it
-for 21 draws beyond the default one. Runs from the fold on are at 800 ps,
+for 21 draws beyond the default one, and release 2.1.1's row for 9. Runs from the fold on are at 800 ps,
 the 1.25 GHz grade, but the release 1.3 rebuild, which is at 941 ps. Stage
 "slack" means that sign-off ran only its slack, electrical and clocks checks
 on the routed layout (run B also its DRC, LVS, IR and power checks).
 
 ``hold_open.txt`` lists the endpoints that a run of record leaves under the
 ECO stage's hold margin, each with its hold and setup slack. The ECO stage
-stops on any endpoint under the margin that it does not list. It lists none.
+stops on any endpoint under the margin that it does not list, whether its
+session with FF alone or its session with both corners finds it. It lists
+none.
 
 ``signoff.csv`` holds the main figures of release 1.1's layout and of release
 1.2's ECO (rows ``chiniot_lse`` and ``chiniot_lse_eco``), both written by the

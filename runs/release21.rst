@@ -54,7 +54,7 @@ Verdicts
    PASS  bench      16 of 16 items passed (the runs took 62 s)
    PASS  coverage   lines 99.550 %, branches 99.110 %
    PASS  mutants    all 90 % (27 of 30), control 100 % (20 of 20)
-   PASS  rtl        563 of 28,468 compare points rest on 20,000 random cycles
+   PASS  rtl        560 of 28,468 compare points rest on 20,000 random cycles
    PASS  goals      pixel rate 7.5 (at least 7), line latency 14 (at most 16), die area 48482
 
 .. code-block:: none
@@ -187,11 +187,13 @@ The ECO stage put 40 delay cells in and reported no endpoint under its 12 ps
 margin at FF, in its session with the SS and FF corners of both modes loaded.
 Timed alone at FF, the input paths from ``lum_data[24]`` and ``lum_data[25]``
 to ``u_lum.in_data`` keep 11.1 and 11.2 ps on the flow's extraction, and the
-first 11.3 ps on sign-off's (port-hold report). With both corners loaded, the
-timer takes the input's reference clock arrival from the slow corner, which
-hid them from the ECO stage. Both are open, and ``runs/hold_open.txt`` lists
-them since after this run; the list stops the ECO stage on nothing and changes
-no cell. Release 2.0.1's input hold was 11.9 ps at
+first 11.3 ps on sign-off's (port-hold report). The port budgets are
+referenced to the register nearest the mean clock arrival over the corners
+loaded when the constraints are read, and the ECO stage read them with both
+corners loaded and before the extracted wires, so it picked another register
+than sign-off and read 12.8 and 13.0 ps on them (DR-55). Both were open in this
+release; release 2.1.1 gives each a delay cell (record "Release 2.1.1 run").
+Release 2.0.1's input hold was 11.9 ps at
 ``lum_data[1]``. Every register-to-register endpoint keeps
 12.1 ps or more on the flow's extraction; sign-off's worst hold, 11.1 ps, is
 the scan path into ``u_alloc.cluster_count[5]``.
@@ -215,7 +217,7 @@ Cells placed (sign-off)         47,855            46,777
 Cell area                       7,266 um2         7,199 um2
 Hold buffers                    3.26%             2.82%
 SLVT share                      0.69%             0.66%
-Compare points on random cycles 560 of 28,462     563 of 28,468
+Compare points on random cycles 560 of 28,462     560 of 28,468
 Bench's twelve runs             40.0 s            62 s
 =============================== ================= =================
 

@@ -31,7 +31,7 @@ chiniot_lse_eco,timed_endpoints,38836
 chiniot_lse_eco,wire_length_um,629737
 chiniot_lse_fast,bench_line_latency_cycles,14
 chiniot_lse_fast,bench_pixel_rate_gpix,7.5
-chiniot_lse_fast,cell_area_um2,7198.88
+chiniot_lse_fast,cell_area_um2,7198.99
 chiniot_lse_fast,core_area_um2,46144.2
 chiniot_lse_fast,die_area_um2,48482.1
 chiniot_lse_fast,excepted_endpoints,188
@@ -39,11 +39,11 @@ chiniot_lse_fast,exceptions,12
 chiniot_lse_fast,hold_slack_ns,0.011088
 chiniot_lse_fast,max_delays_ns,0.8
 chiniot_lse_fast,period_ns,0.8
-chiniot_lse_fast,power_mw,51.0046
+chiniot_lse_fast,power_mw,51.0047
 chiniot_lse_fast,setup_slack_ns,0.02382
 chiniot_lse_fast,synth_cells,38231
 chiniot_lse_fast,timed_endpoints,38847
-chiniot_lse_fast,wire_length_um,603750
+chiniot_lse_fast,wire_length_um,603752
 chiniot_lse_metal,bench_line_latency_cycles,14
 chiniot_lse_metal,bench_pixel_rate_gpix,6.376
 chiniot_lse_metal,cell_area_um2,7034.76

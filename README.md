@@ -8,18 +8,47 @@ the phase pattern of a 4096 x 2048 phase modulator, two pixels per cycle per
 color. It is a flat ASAP7 block with a 1.25 GHz core clock, a 100 MHz register
 port and 21 SRAMs. Release 1.3 is the same block's 1.0625 GHz grade.
 
-![Layout of release 2.1](doc/layout_routed.png)
+![Layout of release 2.1.1](doc/layout_routed.png)
 
-The picture shows the layout of release 2.1: red at the west, green in the
+The picture shows the layout of release 2.1.1: red at the west, green in the
 middle under the clock pin, blue at the east, with the SRAM columns in light
 green and the logic colored by unit. In each slice the columns are, from west
 to east, the row store, the cluster list and tile map back to back, and the
 lens banks and drive tables back to back, with the logic in the channels
 between.
 
-## Release 2.1
+## Release 2.1.1
 
-Release 2.1 is commit 087c473. It mends two faults at the start of a core
+Release 2.1.1 is commit 87ef468. It has release 2.1's RTL, floorplan, clock
+tree and routes, and its ECO stage gives two more endpoints a delay cell.
+Release 2.1 left the input paths from `lum_data[24]` and `lum_data[25]` at
+11.1 and 11.2 ps of hold at FF, under the ECO stage's 12 ps margin. The port
+budgets are referenced to the register nearest the mean clock arrival, which
+the constraints pick over the corners loaded when they are read. The stage
+read them with both corners loaded and before the extracted wires, so it
+picked another register than sign-off and read 12.8 and 13.0 ps on these
+paths (design review, DR-55). The stage now first lists the endpoints under
+the margin with FF alone loaded and the wires read before the constraints, as
+sign-off times them, and its second session, with both corners and both
+modes, gives each of them a cell. The layout differs from release 2.1's by
+these two HB1 cells and their four nets, and `runs/hold_open.txt` lists
+nothing.
+
+Its release run (record "Release 2.1.1 run") started from a fresh clone of
+that commit beside the project's folder and ran `make signoff
+SIGNOFF_FLAGS=--record` on 6 jobs. It gave **SIGNOFF PASS** in both modes at
+SS, TT and FF (28 checks passed), and the project's own checks, the
+planted-mutant runs, the hand-off views with their checks and the release bars
+passed (29 checks passed, the record within 2%), in 127 minutes. The final
+DEF has the sha256 da170c1b and the GDS 7be4367f. Sign-off's figures are
+release 2.1's but for the bench's time and what the two cells add (0.1 um2 of
+cell area, 2 um of wire, 0.0001 mW), and the inputs keep 13.0 ps of hold at FF
+in the project's port-hold report, where release 2.1 kept 11.3 ps.
+
+### Release 2.1
+
+Release 2.1 is commit 087c473, and `make release-2.1` rebuilds its layout
+(see Earlier releases). It mends two faults at the start of a core
 reset, which changes the RTL, and lays the block out anew from it with
 release 2.0's floorplan, clock structure, power grid and flow. The ports,
 pins and pin order are release 2.0's, and no other behavior changed.
@@ -85,11 +114,11 @@ release 2.0's GDS, and the routed design is timed by path class (record
 "Release 2.0.1 run"). `make release-2.0.1` rebuilds its layout.
 
 The release 1.3 column comes from the release 1.3 run, which the release 1.3
-rebuild run repeated to the same checksum, and the release 2.1 column from the
-release 2.1 run and the three DRC draws beside it. Figures on SRAM paths and the power rest
+rebuild run repeated to the same checksum, and the release 2.1.1 column from
+the release 2.1.1 run and the nine DRC draws beside it. Figures on SRAM paths and the power rest
 on the typical-only fakeram views and are estimates.
 
-| Target | Required | Release 1.3, 1.0625 GHz | Release 2.1, 1.25 GHz |
+| Target | Required | Release 1.3, 1.0625 GHz | Release 2.1.1, 1.25 GHz |
 |---|---|---|---|
 | Core clock | 941 ps for 1.3, 800 ps for 2.x | 941 ps | 800 ps |
 | Workload power at TT | 65 mW or less | 44.07 mW | 51.00 mW |
@@ -97,9 +126,9 @@ on the typical-only fakeram views and are estimates.
 | Setup at SS, both modes, extracted | slack 0 or more | +31.2 ps | +23.8 ps (tile setup, green) |
 | Hold at FF, both modes, extracted | slack 0 or more | +11.9 ps (`reg_wdata[2]`) | +11.1 ps (scan input of `u_alloc.cluster_count[5]`, blue) |
 | Recovery and removal of the port flops' clear | slack 0 or more | | +177.4 ps at SS, +94.1 ps at FF |
-| Hold margin at FF by the ECO stage, on the flow's extraction | 12 ps at every endpoint | no delay cell needed | 40 delay cells; 12.1 ps or more from every register, 11.1 and 11.2 ps on the input paths from `lum_data[24]` and `lum_data[25]` (open, in `runs/hold_open.txt`) |
+| Hold margin at FF by the ECO stage, on the flow's extraction | 12 ps at every endpoint | no delay cell needed | 42 delay cells; 12.1 ps or more at every endpoint, 13.3 ps or more at the inputs (`lum_data[21]`) |
 | Routed setup at SS on the flow's extraction, limiting class | | | +17.3 ps, tile setup (Liberty minimum period 782.66 ps) |
-| Input hold at FF, own report | slack 0 or more | +11.9 ps, functional mode | +11.3 ps (`lum_data[24]`) in the functional and the shift mode |
+| Input hold at FF, own report | slack 0 or more | +11.9 ps, functional mode | +13.0 ps (`reg_addr[9]`) in the functional and the shift mode |
 | Sustained phase pixels, three colors | 6.0 Gpix/s (1.3), 7.0 Gpix/s (2.x) or more | 6.376 Gpix/s | 7.500 Gpix/s |
 | Line-request latency | 16 cycles or less | 14 cycles at most | 14 cycles at most |
 | Clock skew, flops and SRAM clock pins | 80 ps or less | 31.8 ps SS, 27.1 TT, 29.0 FF | 32.6 ps SS, 31.9 TT, 32.5 FF |
@@ -110,8 +139,8 @@ on the typical-only fakeram views and are estimates.
 | Hold buffers | under 10% of cell area | 2.91% | 2.82% |
 | SLVT share | 25% of cells or less | 0.45% | 0.66%, 1.49% at most in a unit (blue renderer) |
 | Static IR drop | 3% per rail | 0.94% VDD, 1.09% VSS (1.5 mW a SRAM) | 1.18% VDD, 1.25% VSS (1.765 mW a SRAM) |
-| DRC beyond stock blocks | none | 0 (59,308 stock markers) | 0 (57,783 stock markers); 0 in 3 more draws, 244 of 528 windows judged |
-| Cells | 50,000 planned, size check 75,000 | 37,342 after synthesis; 45,555 placed | 38,231 after synthesis; 46,777 placed |
+| DRC beyond stock blocks | none | 0 (59,308 stock markers) | 0 (57,783 stock markers); 0 in 9 more draws, 319 of 528 windows judged |
+| Cells | 50,000 planned, size check 75,000 | 37,342 after synthesis; 45,555 placed | 38,231 after synthesis; 46,779 placed |
 | Outline | die fixed at 433.728 x 111.780 um | goal met | goal met, the same pins and pin order |
 | Starting utilization | 52% | 51.98% at the floorplan, 53.93% routed | 52.19% at the floorplan, 54.29% routed |
 | Scan | full scan, 8 chains | 8,717 flops, chains of 1,089 to 1,093 | 8,717 flops, chains of 1,089 to 1,090, shift simulation passes |
@@ -124,7 +153,7 @@ ECO stage. Of 17,530 register and output endpoints, 1,499 have hold cells on
 their worst hold path at FF and 1,599 have SLVT cells on their worst setup
 path at SS. The two meet at 22 endpoints, all in the renderers and the
 allocators. The closest of them keeps 26.2 ps of setup at SS and 39.9 ps of
-hold at FF (`make slvt-hold`, record "Release 2.1 run"). At the SRAM inputs,
+hold at FF (`make slvt-hold`, record "Release 2.1.1 run"). At the SRAM inputs,
 144 of 1,800 pins have both.
 
 Open at the release, by class:
@@ -134,28 +163,27 @@ Open at the release, by class:
   nothing at the ports that a run can aim at. The catch of each of the two
   control mutants rests on a few meetings in one run (three tile-map reads and
   two lens writes in the `banks` run), so another seed of that run could miss
-  them. Sign-off's comparison of the RTL with the netlist rests 563 of 28,468
+  them. Sign-off's comparison of the RTL with the netlist rests 560 of 28,468
   compare points on random cycles. The lockstep comparison starts from a zero
   state, and in its stream comparison copy b's protocol is not judged. A core
   reset that asserts within the setup window of the `reg_clk` edge at which
   the port would answer is covered by review alone (design review, DR-51).
-- Layout. Four DRC draws of the release GDS, the default one and three
-  more, left 284 of the die's 528 windows unjudged, with 27.2% of the signal
-  wire (164,451 um): 179 over the SRAMs, 59 on the die's edge and 46 in the
-  channels (record "Release 2.1 run"). Release 2.0's 21 further draws judged
+- Layout. Ten DRC draws of the release GDS, the default one and nine
+  more, left 209 of the die's 528 windows unjudged, with 14.0% of the signal
+  wire (84,811 um): 143 over the SRAMs, 44 on the die's edge and 22 in the
+  channels (record "Release 2.1.1 run"). Release 2.0's 21 further draws judged
   its own GDS and do not carry over to this layout.
 - Estimates and integration. The SRAM figures and the power rest on
   typical-only views, and the block has not been timed flat inside a chip. The
   clock trunk takes more than its 130 ps budget at SS, as in release 1.1.
-  The ECO stage times hold with both corners loaded, which takes an input's
-  reference clock arrival from the slow corner, so it did not see the input
-  paths from `lum_data[24]` and `lum_data[25]`, which keep 11.1 and 11.2 ps at
-  FF on its own extraction alone (11.3 ps on sign-off's), under its 12 ps
-  margin. `runs/hold_open.txt` lists both as open.
-- Checks. The bench's twelve runs took 62 s together in the release run, over
-  sign-off's aim of 40 s; on this machine release 2.0.1's bench took 57 to
-  66 s. The shift-mode input hold report moves the `scan_en` case to the scan
-  flops' SE pins and the scan multiplexers' enables, so it does not cover the
+  The ECO stage's first session, which times FF alone as sign-off does,
+  lists the functional mode only; the shift mode's endpoints come from the
+  second session with both corners loaded.
+- Checks. The bench's twelve runs took 48 s together in the release run's
+  whole sign-off and 41 s in its release bars, over sign-off's aim of 40 s; on
+  this machine release 2.1's took 62 s and release 2.0.1's 57 to 66 s. The
+  shift-mode input hold report moves the `scan_en` case to the scan flops' SE
+  pins and the scan multiplexers' enables, so it does not cover the
   lockup latch or the clock gates' own SE checks.
 
 `signoff/pending` is empty, and no locked limit misstates the requirements.
@@ -165,7 +193,7 @@ changes from release 2.0.1 for the chip.
 
 ## Earlier releases
 
-Main builds release 2.1 of the 1.25 GHz grade. Each earlier release is built
+Main builds release 2.1.1 of the 1.25 GHz grade. Each earlier release is built
 from its own tree, which `make` takes out of the repository's history into
 `build/releases/N` and builds there with a clean environment. A checkout
 without that history stops with a message. The trees carry their own limits
@@ -173,6 +201,7 @@ and configurations, and no file of main is read.
 
 | Release | Grade | Commit of its tree | Final DEF sha256 | Rebuild | Record |
 |---|---|---|---|---|---|
+| 2.1 | 1.25 GHz, core-reset mend | 087c473 | 244dfb53 | `make release-2.1` | "Release 2.1 run" |
 | 2.0.1 | 1.25 GHz, release 2.0's hand-off completed | 13b2399 | b00c8c1e | `make release-2.0.1` | "Release 2.0.1 run" |
 | 2.0 | 1.25 GHz | a72a6ea | b00c8c1e | the same layout as release 2.0.1 | "Release 2.0 run" |
 | 1.3 | 1.0625 GHz, `CONTROL.LOST_MASK` in metal on 1.2 | 114b3fc (release commit 33073f8) | f0995ec2 | `make release-1.3`; `make signoff-1.3` signs it off | "Release 1.3 run", "Release 1.3 rebuild run" |
@@ -183,7 +212,8 @@ and configurations, and no file of main is read.
 Each `release-N` target builds that release's GDS and stops unless the final
 DEF has its recorded checksum. The four of the 1.0625 GHz grade rebuilt to
 their checksums at release 2.0, release 2.0.1's tree rebuilt release 2.0's
-final DEF byte for byte at release 2.1, and `make signoff-1.3` rebuilt releases 1.1, 1.2 and 1.3 in release 1.3's
+final DEF byte for byte at release 2.1, release 2.1's tree rebuilt its own
+at release 2.1.1, and `make signoff-1.3` rebuilt releases 1.1, 1.2 and 1.3 in release 1.3's
 tree and signed release 1.3 off with its own checks, views and release bars
 (record "Release 1.3 rebuild run"). To see a release with its own documents,
 read its tree in `build/releases/N`.
@@ -206,7 +236,8 @@ on a planted spare flop), the placed timing by path class, the scan shift
 simulation on the placed netlist, the four-state reset simulation, the
 equivalence check of the synthesized and the placed netlists against the RTL,
 early sign-off of the placed design, then the clock trunk, routing, the ECO
-stage and GDS, the ECO stage's stop on a broken margin, the clock report on
+stage and GDS, the ECO stage's stops on a broken margin and on a planted
+endpoint, the clock report on
 the layout's own parasitics, the scan shift simulation on the final netlist,
 the hand-off views with their check, and the lockstep comparison with the
 reference RTL, which runs once `rtl/` differs from it. It then waits for the
