@@ -14,7 +14,8 @@ foreach lib $::env(LIB_FILES) {
 # Time the functional mode at both corners, or at the one that TIMING_CORNER
 # names alone. The port budgets are referenced to one register's clock arrival,
 # which the constraints pick over every corner loaded, so only a corner timed
-# alone reads its ports as sign-off does.
+# alone, with the wires read before the constraints, reads its ports as
+# sign-off does.
 set corner_libs [dict create ss $::env(LIB_FILES) ff $fast_lib_files]
 if {[info exists ::env(TIMING_CORNER)]} {
   if {![dict exists $corner_libs $::env(TIMING_CORNER)]} {
@@ -30,21 +31,12 @@ set corners [dict keys $corner_libs]
 
 # Add scan shift at the same corners. Shift times the two clocks as one, so its
 # hold checks across them must be repaired with those of the functional mode.
-# A SPEF reaches only the scenes defined before it is read.
-proc define_shift_scenes {} {
+proc read_shift_mode {} {
   set_mode shift
   dict for {corner libs} $::corner_libs {
     define_scene ${corner}_shift -mode shift -liberty $libs
     lappend ::corners ${corner}_shift
   }
-  set_mode func
-}
-
-proc read_shift_mode {} {
-  if {"[lindex $::corners 0]_shift" ni $::corners} {
-    define_shift_scenes
-  }
-  set_mode shift
   set ::LSE_MODE shift
   read_sdc $::env(SDC_FILE)
   set ::LSE_MODE func

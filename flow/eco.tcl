@@ -12,8 +12,9 @@ read_spef $layout_dir/eco_routed.spef
 report_corners eco_routed
 
 # Read the endpoints below the margin at the fast corner timed alone, which the
-# first session listed. With both corners loaded here, the fast corner's input
-# paths read a little more hold than they have.
+# first session listed. Here, with both corners loaded and the constraints read
+# before the wires, the port budgets take another reference register than
+# sign-off, and input paths can read more hold than sign-off finds.
 set margin $::env(ECO_HOLD_MARGIN)
 set alone [dict create]
 set file [open $layout_dir/eco_hold_ff.txt]
