@@ -43,7 +43,9 @@ passed (29 checks passed, the record within 2%), in 127 minutes. The final
 DEF has the sha256 da170c1b and the GDS 7be4367f. Sign-off's figures are
 release 2.1's but for the bench's time and what the two cells add (0.1 um2 of
 cell area, 2 um of wire, 0.0001 mW), and the inputs keep 13.0 ps of hold at FF
-in the project's port-hold report, where release 2.1 kept 11.3 ps.
+in the project's port-hold report, where release 2.1 kept 11.3 ps. Commit
+a7cc432 then simplified how `flow/corners.tcl` defines the shift mode's
+scenes; `make gds` on it rebuilt the same final DEF and GDS.
 
 ### Release 2.1
 
@@ -241,8 +243,8 @@ endpoint, the clock report on
 the layout's own parasitics, the scan shift simulation on the final netlist,
 the hand-off views with their check, and the lockstep comparison with the
 reference RTL, which runs once `rtl/` differs from it. It then waits for the
-bench. It took 14 min 48 s on a fresh clone of commit 8171c17, which has
-release 2.1's sources and its run record, with an empty home folder.
+bench. It took 16 min 22 s on a fresh clone of commit 41a2633, which has
+release 2.1.1's sources and its run record, with an empty home folder.
 
 `make signoff` builds the 1.25 GHz grade from a clean checkout to the GDS,
 reports placed and routed timing by path class, runs the bench on the two
